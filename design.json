@@ -1,0 +1,34 @@
+{
+  "top": "penghu_agg",
+  "files": [
+    "rtl/agg_clock_gate.sv",
+    "rtl/agg_sram_256x128.sv",
+    "rtl/agg_reset.sv",
+    "rtl/agg_ingest.sv",
+    "rtl/agg_window.sv",
+    "rtl/agg_issue.sv",
+    "rtl/agg_lane.sv",
+    "rtl/agg_lanes.sv",
+    "rtl/agg_merge.sv",
+    "rtl/agg_output.sv",
+    "rtl/penghu_agg.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "penghu_agg_tb",
+    "files": ["tb/penghu_agg_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/agg_model.py",
+  "macros": ["fakeram_256x128"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "macs_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["HyGCN: A GCN Accelerator with Hybrid Architecture"]}
+}

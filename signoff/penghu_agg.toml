@@ -1,0 +1,25 @@
+include = "signoff/penghu_agg.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/penghu_agg/1_synth.v"
+odb = "build/penghu_agg/final.odb"
+gds = "build/penghu_agg/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched by placement after synthesis; the ports stand in the RTL with the outputs tied low"
