@@ -9,7 +9,9 @@
     "rtl/agg_issue.sv",
     "rtl/agg_lane.sv",
     "rtl/agg_lanes.sv",
+    "rtl/agg_flush_queue.sv",
     "rtl/agg_merge.sv",
+    "rtl/agg_scale.sv",
     "rtl/agg_output.sv",
     "rtl/penghu_agg.sv"
   ],
@@ -20,15 +22,17 @@
     "top": "penghu_agg_tb",
     "files": ["tb/penghu_agg_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/scale_vectors.hex"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=lengths", "+test=backpressure", "+test=scale", "+test=reset", "+test=review_runs",
+                 "+test=review_empty", "+test=review_prefetch", "+test=review_readout", "+test=review_d64", "+test=short_runs",
+                 "+test=malformed"]
   },
   "spec": "doc/specification.rst",
   "model": "model/agg_model.py",
   "macros": ["fakeram_256x128"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
   "goal": {"figure": "macs_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": ["HyGCN: A GCN Accelerator with Hybrid Architecture"]}
 }

@@ -137,7 +137,7 @@ Bits       Field                Value
 [10:8]     pass                 Chunk p that this pass accumulates, 0 to C-1
 [23:16]    edges                E_b - 1; a block holds 1 to 256 edges
 [24]       last block of pass   This block ends the pass
-[25]       last pass            This pass is the shard's last
+[25]       last pass            Set on every block of the shard's last pass
 [37:32]    shard                Shard index, 0 to 63
 =========  ===================  ==============================================
 
@@ -280,8 +280,9 @@ Logic behind the ports in reset                   From t+3 to u+2
 beat can be transferred
 ================================================  ===========================
 
-A beat accepted before cycle t+3 is lost; a beat on ``out_data`` before t+3 is
-valid. ``in_ready`` and ``out_valid`` take their reset from one level ahead of
+A beat accepted before cycle t+3 is lost, whatever the length of the reset, so
+a sender starts again only once ``in_ready`` has fallen and risen. A beat on
+``out_data`` before t+3 is valid. ``in_ready`` and ``out_valid`` take their reset from one level ahead of
 the logic behind them, so they are low in every cycle in which that logic is in
 reset. Only control state is reset. After a reset the window halves are empty,
 the configuration slots are free, the merge rows count as unwritten and no

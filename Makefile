@@ -1,0 +1,66 @@
+BUILD ?= build/penghu_agg
+export BUILD
+
+ifeq ($(strip $(FLOW_HOME)),)
+$(error FLOW_HOME must point at the OpenROAD flow scripts, which hold platforms/asap7)
+endif
+ifeq ($(strip $(BUILD)),)
+$(error BUILD must name a folder)
+endif
+
+include flow/config.mk
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+
+SCRIPTS  = flow/scripts
+YOSYS    = yosys
+OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn place timing bench clean FORCE
+
+all: place
+
+# stages
+# $(call stage,NAME,CHECKPOINT,INPUTS,COMMAND). the stamp holds the sha256 of
+# the inputs and is rewritten only when that changes, so a stage runs again
+# when an input's content changed, not its date. command-line settings other
+# than BUILD and NUM_THREADS count as inputs.
+define stage
+$(BUILD)/stamps/$(1).sha256: $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(3); echo '$(filter-out BUILD=% NUM_THREADS=%,$(MAKEOVERRIDES))'; } | sha256sum | cut -d' ' -f1 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(2): $(BUILD)/stamps/$(1).sha256
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@echo "$(1): running, log in $(BUILD)/logs/$(1).log"
+	@$(4) > $(BUILD)/logs/$(1).log 2>&1 || { tail -n 20 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+FLOW_INPUTS = flow/config.mk $(SDC_FILE) $(FUNC_SDC)
+
+# synthesis
+$(eval $(call stage,synth,$(BUILD)/1_synth.v,$(SCRIPTS)/synth.tcl flow/config.mk $(RTL_FILES),$(YOSYS) -c $(SCRIPTS)/synth.tcl))
+
+synth: $(BUILD)/1_synth.v
+
+# floorplan, power grid and placement
+include flow/place.mk
+
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_2_dpl.odb timing
+
+# placed timing
+$(eval $(call stage,timing,$(BUILD)/reports/4_2_dpl_timing_ss.rpt,$(SCRIPTS)/report_timing.tcl $(FLOW_INPUTS) $(SHIFT_SDC) $(BUILD)/4_2_dpl.odb,TIMING_ODB=$(BUILD)/4_2_dpl.odb $(OPENROAD) $(SCRIPTS)/report_timing.tcl))
+
+timing: $(BUILD)/reports/4_2_dpl_timing_ss.rpt
+
+# checks
+bench:
+	signoff run signoff/penghu_agg.toml --only lock,design,bench
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it: ordinary operation, limits,
+errors and mode changes, and budgets. A second review of the plan added R13 to
+R15. Each row gives the failing case, its severity, the fix now in the
+specification, and the testbench run (``+test=NAME``) or flow run that covers
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A run was closed only by the next run's first edge. The last run of the
+       last interval is then never flushed and the stream hangs. At F = 64 a
+       shard whose edges all go to one destination mixes chunks 0 and 1 into
+       one sum. Two intervals with D = 1 run into each other.
+     - high
+     - A run is one destination within one pass of one shard. The last edge of
+       every pass closes its run, found by look-ahead in the edge queue or by
+       the block's last-of-pass flag.
+     - ``review_runs``
+   * - R2
+     - An interval with every shard empty never released its configuration
+       slot, so a CONFIG two intervals later waited for ever.
+     - high
+     - An empty interval is complete when its CONFIG is accepted, and sends
+       D*C zero beats in its turn.
+     - ``review_empty``
+   * - R3
+     - Freezing the readout on ``out_ready`` lost a merge read in flight, since
+       the SRAM output is valid for one cycle only.
+     - high
+     - The readout never freezes. It reads a row only with room in the
+       6-beat output queue for it and every read in flight. ``out_ready`` stops
+       only the queue.
+     - ``review_readout``, ``backpressure``; the port assertion in every run
+   * - R4
+     - A whole FEATURE packet blocked the edges behind it. At F = 32, S = 256,
+       D = 128 the edge queue ran dry and the rate fell to 26 or 27 MACs per
+       cycle.
+     - high
+     - FEATURE blocks of at most 32 rows interleave with EDGE blocks, and the
+       edge queue holds at least 48 edges. The condition for full rate is
+       stated in the interface.
+     - ``workload``; ``review_d64`` records the rate at D = 64
+   * - R5
+     - The kit's SRAM model ORs each write into the stored word, so a rewritten
+       row reads wrong and no simulation is bit-exact.
+     - high
+     - The project's own overwrite model, named for every simulation.
+     - ``review_d64`` (rows rewritten with fewer bits set)
+   * - R6
+     - The macro row did not fit the planned core, and about 260 west pins
+       stood beside the row, up to 84 um from any flop.
+     - high
+     - The core width holds the row of 201 to 211 um plus margins, and the west
+       and east pins lie along the logic band on M4 and M6.
+     - Floorplan check script; first placement run
+   * - R7
+     - Starting utilization left out the scan swap and the taps, about 720 um2,
+       and came to 57.4 to 57.8%.
+     - medium
+     - The core is sized from the synthesized area plus the scan swap and the
+       taps.
+     - Floorplan check script
+   * - R8
+     - One register of written bits could not serve two overlapping
+       intervals. A flush of interval i+1 to row 12 during interval i's
+       readout at row 100 added onto interval i's sum.
+     - medium
+     - The readout clears a row's written bit when it reads the row, and a
+       flush of the next interval starts only after the readout has passed
+       its row.
+     - ``review_readout``
+   * - R9
+     - The port flops stayed live in the first cycles of reset, so a beat was
+       accepted into logic already in reset and lost.
+     - medium
+     - ``in_ready`` and ``out_valid`` take their reset one level ahead of the
+       logic behind them. The interface gives the cycle counts.
+     - ``reset``
+   * - R10
+     - The Yosys ``clockgate`` pass ties the test enable, so a gate whose
+       enable flop holds 0 in shift stops its flops and the chain drops bits.
+     - medium
+     - Every clock gate is an ``agg_clock_gate`` instance with its test enable
+       on ``scan_en``.
+     - Scan shift simulation through every chain
+   * - R11
+     - A clock lead of 40 to 80 ps at the SRAMs, set at SS, shrinks to 20 to
+       47 ps at FF, below what hold on the SRAM inputs needs.
+     - medium
+     - The lead is set at FF, at least 40 ps after derates, and the SRAM setup
+       paths are checked at SS with the larger lead. Rows near the macros'
+       control pins stay free for hold buffers.
+     - First clock-tree run
+   * - R12
+     - A one-entry flush register binds the issue stage at exactly 8 edges
+       per destination, since the credit loop is about 8 cycles.
+     - medium
+     - A two-entry flush queue.
+     - ``workload``; ``short_runs`` for runs of 1 to 7 edges
+   * - R13
+     - An empty interval's readout started as soon as its CONFIG was accepted,
+       while the previous interval still had edges queued. It read the
+       previous interval's rows as its own and cleared their written bits.
+     - high
+     - Readouts run strictly in interval order. An empty interval is complete
+       at CONFIG, but its readout waits for the previous readout to finish.
+     - ``review_empty``
+   * - R14
+     - With an empty interval between two occupied ones, prefetched FEATURE
+       blocks of the third interval needed its CONFIG first, which waited for
+       the first interval's slot with that interval's edges stuck behind it.
+     - high
+     - FEATURE blocks do not depend on a configuration and may come before
+       their interval's CONFIG. The CONFIG of interval n+2 must not come
+       before the last EDGE block of interval n. A slot stays busy until its
+       readout has read the last row.
+     - ``review_prefetch``
+   * - R15
+     - The merge forwarded from its add and write-back stages only. A flush
+       read two cycles after another flush of the same row saw the old row,
+       and by its add the first flush had left both stages, so the first sum
+       was lost.
+     - high
+     - The row just written is held one more cycle (M4) and forwarded, the
+       written bit is set at M0, and an assertion checks the 4-cycle
+       read-add-write.
+     - ``review_runs`` (one-edge runs to one row across shard boundaries)

@@ -1,0 +1,357 @@
+Penghu-AGG specification
+========================
+
+Penghu-AGG is the sparse neighbor aggregation tile of a graph-neural-network
+inference accelerator. It takes one 512-bit stream of configuration, source
+feature rows and edges, multiplies each gathered source row by its INT8 edge
+weight in 32 lanes, accumulates the products per destination vertex in 24-bit
+two's complement, and sends the scaled INT8 sums east on a 256-bit stream. The
+chip holds 64 tiles, one per HBM3E channel. A channel delivers 64 bits at
+8.0 Gb/s per pin, which is 512 bits per cycle at 1.0 GHz, so the tile runs at
+1.0 GHz and takes one 512-bit beat per cycle.
+
+The tile is hardened flat on ASAP7. The design, top module and sign-off level
+are all named ``penghu_agg``. Its ports, packets, results and reset behaviour
+are given in the interface document (doc/interface.rst); this document gives the
+implementation, its floorplan and clocking, and the sizes and margins that the
+implementation rests on.
+
+The interval, shard and sliding-window scheme follows *HyGCN: A GCN Accelerator
+with Hybrid Architecture*, sections 4.3.2 and 4.3.3. An interval is a range of
+destination vertices whose partial sums stay in the tile. A shard is the set
+of edges from one range of source vertices into the interval. Shards with no
+edges are never sent, and the sources of a shard are compacted to its live
+ones, so the window holds only rows that some edge reads.
+
+Units
+-----
+
+=====================  ========================================================
+Module                 Function
+=====================  ========================================================
+``agg_ingest``         West skid buffer with a registered ready, header decode,
+                       two configuration slots, edge queue, feature write queue
+``agg_window``         Four SRAMs as two ping-pong halves of 256 rows x 256
+                       bits, half state, write port, read port, half select
+``agg_issue``          Issues one edge per cycle, forms the window and merge
+                       row addresses, waits for a filled half, marks the first
+                       and last edge of each run, holds on flush credits
+``agg_lanes``          Broadcast of the gathered row, weight and run flags
+``agg_lane``           One lane: 8x8 signed multiply, 24-bit accumulate
+``agg_merge``          Flush queue, six SRAMs holding 256 rows of 32 x 24-bit
+                       partial sums, read-add-write with forwarding, written
+                       bits, readout in interval order
+``agg_output``         Shift, round half to even, saturate, output queue and
+                       the east-edge flops
+``agg_reset``          Reset capture and its replicated register tree
+``agg_sram_256x128``   Wrapper of the ``fakeram_256x128`` macro
+``agg_clock_gate``     Wrapper of the integrated clock-gate cell
+=====================  ========================================================
+
+The two wrappers are the only places that name a kit macro or cell.
+
+Data flow
+---------
+
+A feature length F of 32 to 256 is C = F/32 chunks of 32 elements. Every
+window row and every merge row holds one chunk, so a source row of shard slot
+s is window rows ``s*C`` to ``s*C + C - 1`` and the partial sum of destination
+d is merge rows ``d*C`` to ``d*C + C - 1``. Longer features are processed in
+chunk-major passes. The sender sends a shard's edges C times, once per pass p,
+and pass p accumulates chunk p of every destination. One edge of one pass is
+32 multiply-accumulates, so the tile does 32 MACs per cycle at any feature
+length, one edge per cycle at F = 32 and one per four cycles at F = 128.
+
+A run is the edges of one destination within one pass of one shard. The lanes
+accumulate a run and flush its 32 sums to the merge, which adds them into the
+destination's merge row. A run ends at a change of destination or at the end of
+a pass, so the last edge of every pass closes its run and no flush waits for a
+later packet. The issue stage finds the last edge by looking at the next edge
+in the edge queue; at the end of an EDGE block that is not the last of its
+pass it waits until the next block's first edge has arrived.
+
+Pipeline
+~~~~~~~~
+
+==========  ==========================================================  ==========
+Stage       Work                                                        Unit
+==========  ==========================================================  ==========
+I0          Pop an edge, look one edge ahead, form the window row       issue
+            ``slot*C + pass`` and merge row ``destination*C + pass``,
+            read request to the read half
+I1          SRAM access; ``rd_out`` is valid 218 ps after the edge in   window
+            the typical-only view, 240 ps after its 10% derate
+I2          Half select, capture of the 256-bit row beside the window   window
+            macros, weight and run flags beside it
+I3          Element byte i to lane i; weight, first and last flags      lanes
+            replicated into one register per group of 8 lanes
+I4          8x8 signed multiply, registered 16-bit product              lane
+I5          ``acc = first ? product : acc + product``                   lane
+F           The accumulators hold a finished run; flush to the merge    lanes
+M0          Flush queue head, merge read request, written-bit test      merge
+M1          SRAM access, capture of the 768-bit row                     merge
+M2          Add, with forwarding from M3 and M4                         merge
+M3          Write back                                                  merge
+M4          Holds the row just written for one cycle, for forwarding    merge
+==========  ==========================================================  ==========
+
+Only the issue stage stalls. Stages I1 to F carry valid bits, always advance,
+and drain as bubbles. The issue stage waits for three things: a filled read
+half, the look-ahead edge at a block boundary, and a flush credit for an edge
+that ends a run.
+
+Flush credits
+~~~~~~~~~~~~~
+
+The merge has a two-entry flush queue and no back-pressure wire. The issue
+stage holds two credits, spends one on each edge that ends a run and gets it
+back when the merge takes the entry. The loop from issue to the merge's M0 and
+back is about 8 cycles, so with two credits a run of 4 edges or more never
+waits, and the 8-edge runs of the workload see no stall. One credit would bind
+at exactly 8 edges.
+
+Window
+~~~~~~
+
+Each half is two macros, ``lo`` with row bits [127:0] and ``hi`` with
+[255:128]. A half is EMPTY, FILLING, FULL or READING. The fill half takes one
+row per cycle from the feature write queue, and becomes FULL when the last row
+of a block flagged as its shard's last block is written. The fill pointer then
+moves to the other half, and a FEATURE block waits until that half is EMPTY.
+The issue stage reads only a FULL half. The read half becomes EMPTY in the cycle
+after the last edge of the last pass of its shard is issued, and the read
+pointer moves to the other half. Fill and read always use different macros.
+
+Merge
+~~~~~
+
+The six merge macros share one address, one enable and one write, so they act
+as one single-port memory of 256 rows x 768 bits. In each cycle the port serves,
+in this order, the M3 write of a flush, the M0 read of the flush at the queue
+head, or one readout read. A read-add-write takes 4 cycles from the read
+request (M0, cycle c) to the write (M3, cycle c+3), and takes two port cycles.
+
+A flush read three cycles after another can never happen, because that cycle
+holds the earlier flush's write. Reads one and two cycles apart see the row
+before the earlier flush's write, so the add takes the row from M3 (one cycle
+apart) or from the M4 register (two cycles apart) when the row numbers match,
+M3 first. Reads four or more cycles apart see the written row. Two one-edge
+runs to one destination across a shard boundary give exactly this case.
+
+A register of 256 written bits marks the rows written in the current interval.
+A flush tests and sets its row's bit at M0. With the bit clear, the flush writes
+its sum instead of adding, so the rows need no clearing between intervals. The
+bit is set at M0 and not at M3, so that a second flush of the same row one or
+two cycles later adds onto the first.
+
+Readout
+~~~~~~~
+
+An interval is complete when its last flush has been written, or, for an
+interval with no occupied shard, when its CONFIG is accepted. Readouts run in
+interval order. A pointer names the oldest interval not yet read out, and its
+readout starts once that interval is complete. It reads rows 0 to D*C-1, one
+per free port cycle, and only while the output queue has room for the row and
+for every read already in flight, so the readout never freezes and a read that
+has left the SRAM always lands. Each read tests and clears the row's written
+bit, and an unwritten row is sent as zero. The interval's shift travels with
+each row. After the last read the configuration slot is released and the
+pointer moves to the other parity.
+
+A flush of the next interval may reach the merge while the previous interval
+is read out. Its row must not be touched before the readout has read it, so a
+flush whose parity differs from the readout pointer's starts only when its row
+is below the readout's row counter. A flush whose parity equals the pointer's
+belongs to the oldest interval and starts at once.
+
+Output
+~~~~~~
+
+Scaling takes two stages: the arithmetic right shift with the rounding bits,
+then the increment and saturation. The output queue holds 6 beats and feeds the
+``out_data`` and ``out_valid`` flops at the east edge. ``out_ready`` is
+captured in a flop at the east edge, and the queue pops only when the captured
+ready is high. A beat therefore leaves at most two cycles after ``out_ready``
+falls, within the downstream buffer's four beats.
+
+Ingest
+~~~~~~
+
+The skid buffer holds two beats, and ``in_ready`` is a flop that is high when
+the buffer will have room after the current cycle. The header decode holds a
+CONFIG until its parity's slot is free. EDGE beats enter the edge queue, which
+holds at least 48 edges. FEATURE beats enter the feature write queue, which
+splits each beat into two rows. A FEATURE block holds the ingest port for up to
+32 cycles, because the window takes one row per cycle, and the edge queue
+covers that gap at F = 32.
+
+Flow control
+------------
+
+The tile has no tile-wide stall. The two conditions that the requirements name
+as risks are each handled where they arise.
+
+* A window half that is not yet filled holds only the issue stage. Every later
+  stage drains.
+* ``out_ready`` falling stops only the output queue. The readout launches reads
+  only against free queue entries, and nothing upstream of the merge sees the
+  east stream.
+
+So no enable fans out across the tile. The enables that remain are local: the
+issue stage's advance, each queue's write and pop, and the valid bits of each
+stage, each of which drives a clock gate or a register group in its own unit.
+
+Clocks, reset, modes and scan
+-----------------------------
+
+===================  ==========================================================
+Item                 Value
+===================  ==========================================================
+Clock                ``clk``, one domain; 1.0 ns in ``func``, 10.0 ns in
+                     ``shift``
+Uncertainty          30 ps setup, 8 ps hold, both modes
+Corners              SS (0.63 V, 100 C) for setup, FF for hold, TT for power
+                     and IR drop; 5% derate early and late on cells and nets,
+                     10% on the SRAMs, whose view is typical only
+Reset                ``rst_n``, active low, synchronous, captured once at the
+                     south edge, then a port level and a replicated unit level
+Modes                ``func`` (``scan_en`` = 0), ``shift`` (``scan_en`` = 1)
+Scan                 16 chains, ``scan_in[15:0]``, ``scan_out[15:0]``,
+                     ``scan_en``
+Clock gates          ``agg_clock_gate`` instances in the RTL, test enable on
+                     ``scan_en``
+===================  ==========================================================
+
+Reset
+~~~~~
+
+``rst_n`` is captured in one flop at the south edge. A second flop gives the
+port level, which clears the ``in_ready`` and ``out_valid`` flops. A third
+level, one register per unit and kept apart in synthesis, clears the control
+state of that unit. The port flops are cleared one level ahead of the logic
+behind them, so they are low in every cycle in which that logic is in reset.
+The interface gives the resulting cycle counts. Only control state is reset.
+Datapath registers and the SRAMs keep their contents, and the written bits and
+valid bits make sure that nothing stale is ever used.
+
+Scan
+~~~~
+
+Every flop is swapped to a scan flop (``SDFHx*``) after the floorplan by a
+script on the database. The kit's scan flop has only an inverted output, so the
+chains invert. After global placement the flops are stitched into 16 chains of
+about equal length in placement order. Until then ``scan_out`` is tied low in
+the RTL and ``scan_in`` is unread. Every clock gate has its test enable on
+``scan_en``, so all gates are open in shift mode and every chain shifts
+whatever the enable flops hold. Synthesis does not infer clock gates, since the
+Yosys pass can only tie the test pin.
+
+Clock tree
+~~~~~~~~~~
+
+The SRAM clock pins are on a branch of their own that arrives ahead of the
+register tree. The lead is set at FF, where it is smallest, to at least 40 ps
+after derates against the latest launching flop. The hold slack on an SRAM
+input at FF is the lead less the macro's 50 ps hold time plus the data path, so
+a lead below the data path's shortfall needs hold buffers. A buffered lead grows
+1.7 to 2 times from FF to SS, so the SRAM input setup paths are checked at SS
+with that larger lead.
+
+Floorplan
+---------
+
+Utilization is the area of standard cells and macros over the core, at the
+floorplan stage with scan flops and taps placed and before the clock tree and
+repair. It starts at 56%. The core is a rectangle at about 1.4:1, longer east
+to west.
+
+The ten macros are 16.72 x 84.0 um each, 14,045 um2 in all. A macro is 84 um
+tall, so two cannot stack in the core, and they stand in one row along the
+north edge with their tops flush with the core. From west to east, in data-flow
+order, the row holds ``u_win_a_lo`` and ``u_win_b_lo`` with their pins facing,
+``u_win_a_hi`` and ``u_win_b_hi`` with their pins facing, then the merge macros
+in facing pairs (0, 1), (2, 3) and (4, 5). The row needs 167.2 um of macros,
+five pin channels of 6 to 8 um and four back-to-back gaps of about 1 um, 201 to
+211 um in all. The channels and gaps have no placement rows, because rows under
+14 um beside a macro get no taps. The macros obstruct M1 to M4 only, so wires
+leave their pins on M5 to M7 over the macro bodies.
+
+Each macro's read data pins are on the lower part of its pin edge, so the
+macros stand upright with ``rd_out`` nearest the logic band. The logic lies in
+the band below the row: ingest at the west end under the window macros, the
+lanes in the middle, the merge datapath under the merge macros and the output
+stage at the east end. The west pins lie in bit order along the band's height
+on the west edge, split over M4 and M6; the east pins likewise. Clock, reset
+and scan pins are on the south edge near the middle. The north edge has no
+pins.
+
+Outline
+~~~~~~~
+
+The core area is the macro area plus the cell area at the floorplan stage,
+divided by 0.56. The cell area is the synthesized area, plus 0.073 um2 for each
+flop swapped from ``DFFHQNx1`` to ``SDFHx1``, plus the taps. The outline script
+(``scripts/outline.py``) reads the synthesis report and prints the core width
+and height at 1.4:1, and checks that the macro row fits the width. The outline
+is frozen at RTL freeze.
+
+Power grid
+~~~~~~~~~~
+
+Cell rails run on M1 and M2. A mesh on M8 (horizontal) and M9 (vertical) covers
+the block and is joined to the rails by via stacks, which also reach the
+macros' M4 supply pins through straps over the macros. The block is fed over
+its M9 pins. Static drop must stay within 3% per rail at TT, with the
+workload's power and an estimated 3 mW for each SRAM.
+
+Signals route on M1 to M7. M8 and M9 carry only the supply.
+
+Timing plan
+-----------
+
+Every budget below is at SS, from a period of 1000 ps less 30 ps of
+uncertainty and the 5% derate.
+
+=================================  ============================================
+Path                               Budget
+=================================  ============================================
+``in_data`` pin to its flop        450 ps outside the tile; the flop is placed
+                                   at the west edge
+SRAM ``rd_out`` to the I2 register 240 ps access and about 80 ps of wire from
+                                   the macro edge into the band
+Broadcast I3 to the lanes          One full stage across about 100 um, from
+                                   replicated registers
+8x8 signed multiply                One stage
+24-bit accumulate, merge add       One stage each, with the forwarding mux
+Shift, round, saturate             Two stages
+``out_ready`` to its flop          550 ps outside; the flop is placed at the
+                                   east edge
+=================================  ============================================
+
+Synthesis maps with LVT first and RVT and SLVT allowed, without the stock
+full-adder map. SLVT may be at most 28% of cells. Placed timing at SS, with scan
+flops, clock gates, derates and uncertainty, must come within 5% of the period
+before routing starts.
+
+Sizing
+------
+
+``LANES`` is a parameter with the legal range 24 to 40. A window row of 256
+bits feeds 32 INT8 elements per cycle, and a merge row of 768 bits holds 32 sums
+of 24 bits, so 32 is the only value that keeps all ten macros at their stated
+size, and with 28 lanes or fewer the tile cannot reach 28 MACs per cycle.
+``LANES`` is 32.
+
+The sum of at most 256 products of two INT8 values is at most 256 x 16,384 =
+2^22 in magnitude, so 24 bits hold it exactly.
+
+Verification
+------------
+
+The reference model (``model/agg_model.py``) gives the result beats of a
+packet stream bit-exactly. The self-checking testbench (``tb/penghu_agg_tb.sv``)
+was written from the interface document alone. It predicts every result beat
+with its own scoreboard, which a generated table of scaling cases ties to the
+model, and compares every beat that leaves. Its runs are listed in the README.
+The sustained workload run measures the MAC rate and gives the activity for
+power.

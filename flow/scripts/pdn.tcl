@@ -1,0 +1,65 @@
+set_thread_count $::env(NUM_THREADS)
+
+read_db $::env(BUILD)/2_floorplan.odb
+
+# supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid
+# Rails on M1 and M2, thin M5 straps to pick them up, and the M8 and M9 mesh
+# that carries the block's supply pins. M6 and M7 stay free for signals apart
+# from the via stacks between M5 and M8.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# sram grid
+# The macros' VDD and VSS pins are horizontal M4 bars across the whole body.
+# M5 straps cross them and climb to the M8 mesh. The halo keeps the core M5
+# straps out of the pin channels.
+define_pdn_grid -name sram -macro -cells $::env(MACRO_NAME) -voltage_domains CORE \
+  -halo [list $::env(MACRO_CHANNEL) $::env(MACRO_HALO_Y) $::env(MACRO_CHANNEL) 0]
+
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+pdngen
+
+# checks
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $unconnected] > 0} {
+  utl::error FLW 20 "[llength $unconnected] supply pins on no net: [lrange $unconnected 0 4]"
+}
+
+# The kit gives M8 and M9 no resistance, which stops any drop analysis on
+# this grid. The values of the extraction rules are kept in the database.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+write_db $::env(BUILD)/3_pdn.odb

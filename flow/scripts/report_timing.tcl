@@ -1,0 +1,132 @@
+set_thread_count $::env(NUM_THREADS)
+
+set odb $::env(BUILD)/4_2_dpl.odb
+if {[info exists ::env(TIMING_ODB)]} {
+  set odb $::env(TIMING_ODB)
+}
+set stem $::env(BUILD)/reports/[file rootname [file tail $odb]]
+file mkdir [file dirname $stem]
+
+read_db $odb
+
+# corners
+define_corners ss ff
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner ff $lib
+}
+
+# parasitics
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_sdc $::env(FUNC_SDC)
+estimate_parasitics -placement
+
+# functional timing by corner
+foreach corner {ss ff} {
+  set scene [sta::find_scene $corner]
+  set file [open ${stem}_timing_$corner.rpt w]
+  puts $file "[file tail $odb], mode func, corner $corner, placement parasitics"
+  foreach side {max min} check {setup hold} {
+    set worst [sta::worst_slack_scene $scene $side]
+    set wns [sta::format_time [expr {min(0.0, $worst)}] 1]
+    set tns [sta::format_time [sta::total_negative_slack_scene_cmd $scene $side] 1]
+    set failing [llength [find_timing_paths -path_delay $side -corner $corner -slack_max -0.001 \
+                            -group_path_count 1000000 -endpoint_path_count 1]]
+    puts $file [format "%-6s worst slack %8s ps  wns %8s ps  tns %10s ps  failing endpoints %d" \
+                  $check [sta::format_time $worst 1] $wns $tns $failing]
+  }
+  puts $file ""
+  close $file
+  report_checks -path_delay max -corner $corner -group_path_count 5 -fields {fanout cap slew} \
+    -digits 1 >> ${stem}_timing_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 5 -fields {fanout cap slew} \
+    -digits 1 >> ${stem}_timing_$corner.rpt
+}
+
+# enable paths
+# a clock gate's enable ends at its ENA pin. the registers behind a gate are
+# found by walking each GCLK net through the buffers and inverters of the
+# clock tree, and their data pins are the other endpoints.
+set gates [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
+set enable_pins [get_pins -of_objects $gates -filter "name == ENA"]
+
+set gated_pins {}
+set queue [get_pins -of_objects $gates -filter "name == GCLK"]
+while {[llength $queue]} {
+  set driver [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $driver] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[regexp {^(BUF|INV|CKINV|HB)} [get_property $cell ref_name]]} {
+      lappend queue {*}[get_pins -of_objects $cell -filter "direction == output"]
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {$pin ne $load} { lappend gated_pins $pin }
+    }
+  }
+}
+
+proc report_endpoints {file title pins corner side} {
+  set slacks {}
+  if {[llength $pins]} {
+    foreach end [find_timing_paths -to $pins -path_delay $side -corner $corner -unconstrained \
+                   -group_path_count [llength $pins] -endpoint_path_count 1] {
+      if {![$end is_unconstrained]} {
+        dict set slacks [get_full_name [$end pin]] [$end slack]
+      }
+    }
+  }
+  set rows {}
+  set untimed {}
+  set failing 0
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    if {![dict exists $slacks $name]} {
+      dict incr untimed [get_property $pin lib_pin_name]
+      continue
+    }
+    set slack [dict get $slacks $name]
+    lappend rows [list $name $slack]
+    if {$slack < 0} { incr failing }
+  }
+  set rows [lsort -real -index 1 $rows]
+  set worst none
+  if {[llength $rows]} {
+    set worst "[sta::format_time [lindex $rows 0 1] 1] ps"
+  }
+
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  puts $file "\n$title, corner $corner, $check"
+  puts $file "endpoints [llength $pins], timed [llength $rows], failing $failing, worst slack $worst"
+  if {[dict size $untimed]} {
+    puts $file "untimed by pin: [join [lmap {pin count} $untimed { list $pin $count }] {, }]"
+  }
+  foreach row $rows {
+    puts $file [format "  %10s  %s" [sta::format_time [lindex $row 1] 1] [lindex $row 0]]
+  }
+}
+
+# shift constraints are read over the functional ones in the same session,
+# which OpenSTA allows while the clock is still ideal.
+set file [open ${stem}_enable_paths.rpt w]
+puts $file "[file tail $odb], placement parasitics"
+puts $file "clock gates [llength $gates], enable pins [llength $enable_pins], gated register inputs [llength $gated_pins]"
+foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
+  if {$mode ne "func"} {
+    read_sdc $sdc
+  }
+  puts $file "\nmode $mode ($sdc)"
+  if {$mode eq "shift"} {
+    puts $file "OpenSTA passes no clock edge through a gate whose SE is held high, so registers behind gates are untimed here"
+  }
+  foreach corner {ss ff} {
+    foreach side {max min} {
+      report_endpoints $file "clock-gate enables" $enable_pins $corner $side
+      report_endpoints $file "registers behind clock gates" $gated_pins $corner $side
+    }
+  }
+}
+close $file
