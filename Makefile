@@ -58,6 +58,9 @@ $(eval $(call stage,timing,$(BUILD)/reports/4_2_dpl_timing_ss.rpt,$(SCRIPTS)/rep
 
 timing: $(BUILD)/reports/4_2_dpl_timing_ss.rpt
 
+# clock tree, routing and hand-off views
+-include flow/route.mk
+
 # checks
 bench:
 	signoff run signoff/penghu_agg.toml --only lock,design,bench

@@ -7,8 +7,9 @@ export LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
 export LEF_DIR      = $(PLATFORM_DIR)/lef
 
 # clock and constraints
-# the flow reads its own copy of the functional constraints with scan_en
-# left free, so placement and repair also see the shift paths.
+# the period is in ps, the time unit of the kit's Liberty. the flow reads its
+# own copy of the functional constraints with scan_en left free, so placement
+# and repair also see the shift paths.
 export CLOCK_PORT   = clk
 export CLOCK_PERIOD = 1000
 export FUNC_SDC     = constraints/func.sdc

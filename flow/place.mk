@@ -43,5 +43,4 @@ check-floorplan-selftest: $(BUILD)/2_floorplan.odb $(BUILD)/4_2_dpl.odb
 
 # picture of the placed design
 layout-png: $(BUILD)/4_2_dpl.odb
-	openroad -no_init -no_splash -threads $(NUM_THREADS) -python scripts/layout_png.py \
-	  $(BUILD)/4_2_dpl.odb $(BUILD)/reports/4_2_dpl.png
+	python3 scripts/layout_png.py $(BUILD)/4_2_dpl.odb $(BUILD)/reports/4_2_dpl.png

@@ -38,6 +38,7 @@ module agg_ingest (
   localparam logic [3:0] KIND_FEATURE = 4'd2;
   localparam logic [3:0] KIND_EDGE = 4'd3;
   localparam int QUEUE_ENTRIES = 4;
+  localparam int SLICES = 8;
 
   typedef enum logic [1:0] {
     PARSE_HEADER  = 2'd0,
@@ -46,15 +47,15 @@ module agg_ingest (
   } parse_state_t;
 
   // skid buffer
-  logic [511:0] skid_data [2];
-  logic [1:0]   skid_count;
-  logic [1:0]   skid_count_next;
-  logic         skid_write_pointer;
-  logic         skid_read_pointer;
-  logic         push;
-  logic         pop;
+  logic [511:0]      skid_data [2];
+  logic [1:0]        skid_count;
+  logic [1:0]        skid_count_next;
+  logic              skid_write_pointer;
+  logic [SLICES-1:0] skid_read_slice;
+  logic              push;
+  logic              pop;
 
-  // header fields of the beat at the head
+  // beat at the head
   logic [511:0] head;
   logic         head_valid;
   logic [3:0]   head_kind;
@@ -63,39 +64,40 @@ module agg_ingest (
   // parser
   parse_state_t parse_state;
   parse_state_t parse_state_next;
+  logic         header_pop;
   logic [7:0]   feature_address;
   logic [4:0]   feature_rows_m1;
   logic         feature_last_block;
   logic         feature_upper;
+  logic         row_load;
+  logic         row_clk;
   logic [7:0]   block_edges_m1;
   logic         block_parity;
   logic [2:0]   block_pass;
   logic         block_pass_end;
   logic         block_shard_end;
   logic         block_interval_end;
-  logic         header_pop;
-  logic         row_load;
   logic         block_last_beat;
-  logic         row_clk;
 
   // configuration slots
-  logic [1:0]   slot_busy;
+  logic [1:0]      slot_busy;
+  logic [1:0][2:0] slot_chunks_m1;
   logic [1:0][3:0] slot_shift;
   logic [1:0][7:0] slot_rows_m1;
   logic [1:0][5:0] slot_last_shard;
-  logic [1:0][2:0] slot_chunks_m1;
-  logic         config_accept;
-  logic [8:0]   destination_count;
-  logic [3:0]   chunk_count;
-  logic [12:0]  row_count;
-  logic [63:0]  shard_present;
-  logic [63:0]  occupied;
-  logic [5:0]   last_shard;
-  logic         occupied_any;
+  logic            config_accept;
+  logic [8:0]      destination_count;
+  logic [3:0]      chunk_count;
+  logic [12:0]     row_count;
+  logic [63:0]     shard_present;
+  logic [63:0]     occupied;
+  logic [5:0]      last_shard;
+  logic            occupied_any;
 
   // edge queue
   logic [QUEUE_ENTRIES-1:0] queue_valid;
   logic [QUEUE_ENTRIES-1:0] queue_write;
+  logic [QUEUE_ENTRIES-1:0] queue_release;
   logic [1:0]               queue_write_entry;
   logic [1:0]               queue_read_entry;
   logic [3:0]               queue_read_edge;
@@ -115,11 +117,11 @@ module agg_ingest (
   // skid buffer
   assign push = in_valid && in_ready;
   assign head_valid = skid_count != 2'd0;
-  assign head = skid_data[skid_read_pointer];
   assign skid_count_next = skid_count + {1'b0, push} - {1'b0, pop};
 
   for (genvar i = 0; i < 2; i++) begin : g_skid
-    logic skid_clk;
+    logic         skid_clk;
+    logic [511:0] entry_data;
 
     // an open entry loads every cycle, valid or not, so that in_valid stays off the gate enable
     agg_clock_gate u_cg_skid (
@@ -128,8 +130,6 @@ module agg_ingest (
       .test_enable (scan_en),
       .gated_clk   (skid_clk)
     );
-
-    logic [511:0] entry_data;
 
     always_ff @(posedge skid_clk) begin
       entry_data <= in_data;
@@ -142,12 +142,24 @@ module agg_ingest (
     if (!rst_n) begin
       skid_count <= 2'd0;
       skid_write_pointer <= 1'b0;
-      skid_read_pointer <= 1'b0;
     end else begin
       skid_count <= skid_count_next;
       skid_write_pointer <= skid_write_pointer ^ push;
-      skid_read_pointer <= skid_read_pointer ^ pop;
     end
+  end
+
+  // the read pointer selects 512 bits, so it is kept as one copy per 64-bit slice
+  for (genvar k = 0; k < SLICES; k++) begin : g_read_slice
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        skid_read_slice[k] <= 1'b0;
+      end else begin
+        skid_read_slice[k] <= skid_read_slice[k] ^ pop;
+      end
+    end
+
+    assign head[64*k +: 64] = skid_read_slice[k] ? skid_data[1][64*k +: 64] : skid_data[0][64*k +: 64];
   end
 
   // in_ready takes the level-1 reset, one cycle ahead of the rest of the unit
@@ -273,10 +285,10 @@ module agg_ingest (
   assign chunk_count = {1'b0, head[10:8]} + 4'd1;
   assign row_count = destination_count * chunk_count;
 
-  always_comb begin
-    for (int k = 0; k < 64; k++) begin
-      shard_present[k] = 6'(k) <= head[29:24];
-    end
+  assign shard_present[0] = 1'b1;
+
+  for (genvar k = 1; k < 64; k++) begin : g_shard
+    assign shard_present[k] = 6'(k) <= head[29:24];
   end
 
   assign occupied = head[191:128] & shard_present;
@@ -341,17 +353,7 @@ module agg_ingest (
   end
 
   for (genvar e = 0; e < QUEUE_ENTRIES; e++) begin : g_entry
-    logic entry_clk;
-
-    assign queue_write[e] = entry_write && queue_write_entry == 2'(e);
-
-    agg_clock_gate u_cg_edge_entry (
-      .clk         (clk),
-      .enable      (queue_write[e]),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
-
+    logic         entry_clk;
     logic [383:0] entry_edges;
     logic [3:0]   entry_count_m1;
     logic         entry_parity;
@@ -359,6 +361,16 @@ module agg_ingest (
     logic         entry_pass_end;
     logic         entry_shard_end;
     logic         entry_interval_end;
+
+    assign queue_write[e] = entry_write && queue_write_entry == 2'(e);
+    assign queue_release[e] = head_load && read_entry_end && queue_read_entry == 2'(e);
+
+    agg_clock_gate u_cg_edge_entry (
+      .clk         (clk),
+      .enable      (queue_write[e]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
 
     always_ff @(posedge entry_clk) begin
       entry_edges <= beat_edges;
@@ -391,8 +403,7 @@ module agg_ingest (
       queue_read_edge <= 4'd0;
       edge_valid <= 1'b0;
     end else begin
-      queue_valid <= (queue_valid | queue_write)
-                   & ~({{(QUEUE_ENTRIES-1){1'b0}}, head_load && read_entry_end} << queue_read_entry);
+      queue_valid <= (queue_valid | queue_write) & ~queue_release;
       queue_write_entry <= queue_write_entry + {1'b0, entry_write};
       if (head_load) begin
         queue_read_entry <= queue_read_entry + {1'b0, read_entry_end};

@@ -56,6 +56,7 @@ module agg_issue (
   // the queue head is the look-ahead edge
   assign run_last = current_pass_end || (edge_valid && edge_destination != current_destination);
 
+  // a last edge needs a flush queue entry, counted by the credits
   assign issue = current_valid
               && half_full[read_half]
               && (current_pass_end || edge_valid)
@@ -108,6 +109,13 @@ module agg_issue (
     issue_flush_row <= current_merge_row;
     issue_parity <= current_parity;
     issue_interval_end <= current_interval_end;
+  end
+
+  // the merge returns no more credits than were spent
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(flush_taken && credits == 2'd2));
+    end
   end
 
 endmodule

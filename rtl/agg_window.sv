@@ -39,11 +39,13 @@ module agg_window (
 
   half_state_t [1:0] half_state;
   half_state_t [1:0] half_state_next;
-  logic        fill_half;
-  logic        fill_half_next;
-  logic        fill_write;
+  logic              fill_half;
+  logic              fill_half_next;
+  logic              fill_write;
 
   logic [1:0]   half_write;
+  logic [1:0]   half_enable;
+  logic [7:0]   half_address [2];
   logic [127:0] read_data_lo [2];
   logic [127:0] read_data_hi [2];
 
@@ -89,9 +91,6 @@ module agg_window (
   assign half_full[1] = half_state[1] == HALF_FULL;
 
   // macros, half a then half b
-  logic [1:0] half_enable;
-  logic [7:0] half_address [2];
-
   for (genvar h = 0; h < 2; h++) begin : g_half
     assign half_write[h] = fill_write && fill_half == 1'(h);
     assign half_enable[h] = half_write[h] || read_enable[h];
@@ -175,6 +174,14 @@ module agg_window (
       gather_row <= {read_data_hi[1], read_data_lo[1]};
     end else begin
       gather_row <= {read_data_hi[0], read_data_lo[0]};
+    end
+  end
+
+  // a half is read only when full and never written in the same cycle
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!read_enable[0] || (half_full[0] && !half_write[0]));
+      assert (!read_enable[1] || (half_full[1] && !half_write[1]));
     end
   end
 

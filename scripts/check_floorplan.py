@@ -134,8 +134,11 @@ def check_pins(block, settings, band_top):
             continue
         if not layers or not layers <= allowed:
             miss("pin", f"{name} is on {sorted(layers)}, not within {sorted(allowed)}")
+        x, y = pin_center(bterm)
+        die = block.getDieArea()
+        if edge == "south" and abs(x - (die.xMin() + die.xMax()) / 2) > die.dx() / 6:
+            miss("pin", f"{name} is not in the middle third of the south edge")
         if edge in columns:
-            x, y = pin_center(bterm)
             if y > band_top:
                 beside.append(name)
             columns[edge].append((name, y))

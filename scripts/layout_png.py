@@ -8,14 +8,14 @@ import tempfile
 MAX_BYTES = 200_000
 
 # Cells are under a pixel at this scale, so they are shown as a placement
-# density map on a grid of eight rows, with the macros drawn over it.
+# density map on a grid of sixteen rows, with the macros drawn over it.
 HIDDEN = [
     "Instances/Physical/Welltap",
     "Instances/Physical/Endcap",
     "Misc/Instances/Pins",
     "Misc/Scale bar",
 ]
-DENSITY_GRID = 2.16
+DENSITY_GRID = 4.32
 
 
 def render(odb, png, width, threads):

@@ -87,80 +87,15 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # sram branch
-# Each macro's clock pin gets a buffer of its own below the macro row, fed
-# from the tree net whose arrival puts the macro ahead of its latest
-# launching register by the lead. The choice is measured and revised until
-# every lead lies within its window at FF.
-set lead_min [expr {$::env(SRAM_LEAD_MIN) * 1e-12}]
-set lead_target [expr {$::env(SRAM_LEAD) * 1e-12}]
-set lead_max [expr {$lead_target + 20e-12}]
-
-# The port net is left out, since its only loads must be the root buffers.
-set tree_nets {}
-set queue [list $clock_net]
-while {[llength $queue]} {
-  set net [lindex $queue 0]
-  set queue [lrange $queue 1 end]
-  if {$net ne $clock_net} {
-    lappend tree_nets $net
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend queue [$output getNet]
-      }
-    }
-  }
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-}
-
-proc tap_arrival {net} {
-  return [clock_arrival [get_pins [[net_driver $net] getName]] ff max]
-}
-
-# tree nets with their arrival at FF and their driver's place
-proc tap_table {} {
-  global tree_nets
-  set rows {}
-  foreach net $tree_nets {
-    set arrival [tap_arrival $net]
-    if {$arrival ne ""} {
-      lappend rows [list $net $arrival {*}[lrange [[net_driver $net] getAvgXY] 1 2]]
-    }
-  }
-  return $rows
-}
-
-proc choose_tap {table wanted location} {
-  set best ""
-  set best_cost ""
-  foreach row $table {
-    lassign $row net arrival x y
-    if {$arrival > $wanted} {
-      continue
-    }
-    set distance [expr {abs($x - [lindex $location 0]) + abs($y - [lindex $location 1])}]
-    # a picosecond of arrival weighs as much as 2 um of wire
-    set cost [expr {($wanted - $arrival) * 1e12 + $distance / 2000.0}]
-    if {$best eq "" || $cost < $best_cost} {
-      set best $net
-      set best_cost $cost
-    }
-  }
-  return $best
-}
-
+# Each macro's clock pin stands 84 um above the nearest row and loads 25 fF,
+# so the last stage of its branch is mostly wire, which does not speed up
+# at FF. Each macro gets a buffer below it, fed by a buffer of its own
+# beside the tree's root. That feed is moved along the tree nets near the
+# root until the macro leads its latest launching register by the lead at
+# FF. A lead taken deep in the tree shares most of the registers' path, so
+# it grows least at SS. Where even the port net is too late, the register
+# tree is delayed behind it by one more buffer and the feeds are chosen
+# again.
 proc launch_pins {inst} {
   set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
   set clocks {}
@@ -173,7 +108,8 @@ proc launch_pins {inst} {
   return $clocks
 }
 
-proc launch_window {inst} {
+# lead against the latest and the earliest launching register
+proc lead {inst} {
   global launch
   set latest -1
   set earliest 1
@@ -182,16 +118,66 @@ proc launch_window {inst} {
     set latest [expr {max($latest, $arrival)}]
     set earliest [expr {min($earliest, $arrival)}]
   }
-  return [list $latest $earliest]
-}
-
-# lead against the latest and the earliest launching register, and the macro's arrival
-proc lead {inst} {
-  lassign [launch_window $inst] latest earliest
   set sram [clock_arrival [get_pins [$inst getName]/$::env(MACRO_CLOCK_PIN)] ff max]
-  return [list [expr {$latest - $sram}] [expr {$earliest - $sram}] $sram]
+  return [list [expr {$latest - $sram}] [expr {$earliest - $sram}]]
 }
 
+# arrival at the net's driver, or at a root buffer's input for the port net
+proc net_arrival {net} {
+  global clock_net
+  if {$net eq $clock_net} {
+    return [clock_arrival [lindex [root_loads] 0] ff max]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [clock_arrival [get_pins [$iterm getName]] ff max]
+    }
+  }
+}
+
+# the port net's loads that are not sram feeds
+proc root_loads {} {
+  global clock_net feeds
+  set pins {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && ![dict exists $feeds [[$iterm getInst] getName]]} {
+      lappend pins [get_pins [$iterm getName]]
+    }
+  }
+  return $pins
+}
+
+# The port net and the register tree's nets whose driver lies near the root,
+# earliest first.
+proc taps {} {
+  global clock_net feeds block root_xy dbu
+  set found [list [list $clock_net [net_arrival $clock_net]]]
+  set queue [list $clock_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $feeds [$inst getName]]
+          || ![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {[$output getNet] eq "NULL"} {
+        continue
+      }
+      lappend queue [$output getNet]
+      lassign [lrange [$output getAvgXY] 1 2] x y
+      if {abs($x - [lindex $root_xy 0]) + abs($y - [lindex $root_xy 1]) <= $::env(SRAM_TAP_RADIUS) * $dbu} {
+        lappend found [list [$output getNet] [net_arrival [$output getNet]]]
+      }
+    }
+  }
+  return [lsort -real -index 1 $found]
+}
+
+set lead_target [expr {$::env(SRAM_LEAD) * 1e-12}]
+set lead_ceiling [expr {$lead_target + 20e-12}]
 set launch {}
 foreach inst $srams {
   dict set launch [$inst getName] [launch_pins $inst]
@@ -200,72 +186,159 @@ foreach inst $srams {
   }
 }
 
-# The first choice assumes 20 ps from the tap to the macro pin.
-set table [tap_table]
-set taps {}
+set feeds {}
+set root_inst [[$block findInst [get_full_name [get_cells -of_objects [lindex [root_loads] 0]]]] getBBox]
+set root_xy [list [$root_inst xMin] [$root_inst yMin]]
+set root_location [list [expr {[lindex $root_xy 0] / double($dbu)}] [expr {[lindex $root_xy 1] / double($dbu)}]]
+
 foreach inst $srams {
-  set name [$inst getName]
-  set box [$inst getBBox]
-  set pin_box [[$inst findITerm $::env(MACRO_CLOCK_PIN)] getBBox]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set y [expr {[$box yMin] - round($::env(MACRO_HALO_Y) * $dbu) - $dbu}]
-  set wanted [expr {[lindex [launch_window $inst] 0] - $lead_target - 20e-12}]
-  connect_pin [[choose_tap $table $wanted [list $x $y]] getName] $name/$::env(MACRO_CLOCK_PIN)
-  dict set taps $name [list $x $y]
+  connect_pin [$clock_net getName] [$inst getName]/$::env(MACRO_CLOCK_PIN)
 }
 estimate_parasitics -placement
 
 set index 0
 foreach inst $srams {
-  set name [$inst getName]
-  lassign [dict get $taps $name] x y
-  set buffer [insert_buffer -load_pins [get_pins $name/$::env(MACRO_CLOCK_PIN)] \
-    -buffer_cell $::env(SRAM_CLOCK_BUFFER) -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+  set pin_box [[$inst findITerm $::env(MACRO_CLOCK_PIN)] getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+  set y [expr {[[$inst getBBox] yMin] / double($dbu) - $::env(MACRO_HALO_Y) - 1.0}]
+  set leaf [insert_buffer -load_pins [get_pins [$inst getName]/$::env(MACRO_CLOCK_PIN)] \
+    -buffer_cell $::env(SRAM_CLOCK_BUFFER) -location [list $x $y] \
     -buffer_name clkbuf_sram_$index -net_name clknet_sram_$index]
-  dict set taps $name [list [get_full_name $buffer] $x $y]
+  set feed [insert_buffer -load_pins [get_pins [get_full_name $leaf]/A] \
+    -buffer_cell $::env(CTS_ROOT_BUFFER) -location $root_location \
+    -buffer_name clkbuf_sram_feed_$index -net_name clknet_sram_feed_$index]
+  dict set feeds [get_full_name $feed] $inst
   incr index
 }
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
-for {set round 1} {$round <= 5} {incr round} {
-  set table [tap_table]
+set delays 0
+for {set round 1} {$round <= 10} {incr round} {
+  set candidates [taps]
   set moved 0
-  foreach inst $srams {
-    lassign [dict get $taps [$inst getName]] buffer x y
-    lassign [lead $inst] lead_latest lead_earliest sram
-    if {$lead_latest >= $lead_min && $lead_latest <= $lead_max} {
+  set short 0
+  dict for {feed inst} $feeds {
+    set lead_latest [lindex [lead $inst] 0]
+    if {$lead_latest >= $lead_target && $lead_latest <= $lead_ceiling} {
       continue
     }
-    set tap [[[$block findInst $buffer] findITerm A] getNet]
-    set branch [expr {$sram - [tap_arrival $tap]}]
-    set wanted [expr {[lindex [launch_window $inst] 0] - $lead_target - $branch}]
-    set net [choose_tap $table $wanted [list $x $y]]
-    if {$net eq "" || $net eq $tap} {
-      continue
+    set tap [[[$block findInst $feed] findITerm A] getNet]
+    set now [net_arrival $tap]
+    set best ""
+    foreach row $candidates {
+      lassign $row net arrival
+      set expected [expr {$lead_latest - ($arrival - $now)}]
+      if {$expected >= $lead_target + 5e-12} {
+        set best $net
+      }
     }
-    disconnect_pin [$tap getName] $buffer/A
-    connect_pin [$net getName] $buffer/A
-    incr moved
+    if {$best eq ""} {
+      set best [lindex $candidates 0 0]
+      incr short
+    }
+    if {$best ne $tap} {
+      disconnect_pin [$tap getName] $feed/A
+      connect_pin [$best getName] $feed/A
+      incr moved
+    }
   }
-  utl::info FLW 56 "sram taps, round $round: $moved moved"
-  if {!$moved} {
+  if {$short && !$moved} {
+    if {$delays == $::env(CTS_MAX_DELAY_BUFFERS)} {
+      break
+    }
+    insert_buffer -load_pins [root_loads] -buffer_cell $::env(CTS_ROOT_BUFFER) -location $root_location \
+      -buffer_name clkbuf_delay_$delays -net_name clknet_delay_$delays
+    incr delays
+  } elseif {!$moved} {
     break
   }
-  detailed_placement
+  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
   estimate_parasitics -placement
 }
 
-set short {}
+set leads {}
 foreach inst $srams {
-  lassign [lead $inst] lead_latest
-  if {$lead_latest < $lead_min} {
-    lappend short "[$inst getName] [ps $lead_latest] ps"
+  lappend leads [ps [lindex [lead $inst] 0]]
+}
+utl::info FLW 56 "sram leads at FF [lsort -real $leads] ps, register tree delayed by $delays buffers"
+if {[tcl::mathfunc::min {*}$leads] < $::env(SRAM_LEAD_MIN)} {
+  utl::error FLW 53 "sram clock lead under $::env(SRAM_LEAD_MIN) ps at FF"
+}
+
+# port registers
+# Registers on port paths must lie within 5% of the period of the mean
+# arrival, the midpoint of early and late, at every corner. A late one is
+# hung on the net above its leaf buffer, an early one gets a buffer of its
+# own. The scan ports are left out, since functional mode holds scan_en and
+# the shift period is ten times longer.
+proc port_registers {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set found {}
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    if {[$end is_check]} {
+      dict set found [get_full_name [[$end target_clk_path] pin]] 1
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    dict set found [get_full_name $pin] 1
+  }
+  return [dict keys $found]
+}
+
+# offsets from the mean arrival at one corner, in seconds
+proc port_offsets {corner} {
+  global at_ports
+  set sinks [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $::env(CLOCK_PORT)]
+  set times {}
+  dict for {pin corners} $sinks {
+    lappend times [dict get $corners $corner]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set offsets {}
+  dict for {pin corners} $sinks {
+    if {[get_full_name $pin] in $at_ports} {
+      dict set offsets [get_full_name $pin] [expr {[dict get $corners $corner] - $mean}]
+    }
+  }
+  return $offsets
+}
+
+set at_ports [port_registers]
+set period [expr {[get_property [get_clocks $::env(CLOCK_PORT)] period] * 1e-12}]
+set port_bar [expr {$::env(PORT_SKEW_SHARE) * $period}]
+set index 0
+dict for {name offset} [port_offsets ss] {
+  set pin [get_pins $name]
+  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  # acted on at 80% of the limit, to leave room for routing
+  if {$offset > 0.8 * $port_bar && [string match BUF* [get_property $leaf ref_name]]} {
+    set above [get_nets -of_objects [get_pins [get_full_name $leaf]/A]]
+    disconnect_pin [get_full_name [get_nets -of_objects $pin]] $name
+    connect_pin [get_full_name $above] $name
+    incr index
+  } elseif {$offset < -0.8 * $port_bar} {
+    insert_buffer -load_pins $pin -buffer_cell [lindex $::env(CTS_BUFFERS) 0] \
+      -buffer_name clkbuf_port_$index -net_name clknet_port_$index
+    incr index
   }
 }
-if {[llength $short]} {
-  utl::error FLW 53 "sram clock lead under $::env(SRAM_LEAD_MIN) ps at FF: $short"
+if {$index} {
+  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+  estimate_parasitics -placement
 }
+utl::info FLW 57 "$index port registers moved on the tree"
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -276,7 +349,7 @@ estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
-detailed_placement
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -298,74 +371,96 @@ report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_cou
   -format full_clock_expanded -digits 1 >> $reports/5_cts_timing.rpt
 
 # sram pins
-# Setup at SS and hold at FF on every pin of every macro: the inputs as
-# endpoints, the read data through the pin.
+# Setup at SS and hold at FF on every pin of every macro, the inputs as
+# endpoints and the read data through the pin. A path end lives only until
+# the next search, so its slack is read at once.
+proc worst_slack {args} {
+  set slack ""
+  foreach end [find_timing_paths {*}$args] {
+    if {$slack eq "" || [$end slack] < $slack} {
+      set slack [$end slack]
+    }
+  }
+  return [expr {$slack eq "" ? "untimed" : [ps $slack]}]
+}
+
 set file [open $reports/5_cts_sram.rpt w]
-puts $file [format "%-36s %9s %9s %9s %9s" macro lead_late lead_early setup_ss hold_ff]
+puts $file "lead at FF: the latest and the earliest launching register's early clock arrival less the macro's late one\n"
+puts $file [format "%-36s %10s %10s %9s %9s" macro lead_latest lead_early setup_ss hold_ff]
 foreach inst $srams {
-  lassign [lead $inst] lead_latest lead_earliest
   set name [$inst getName]
   set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-  set setup [sta::worst_slack_scene $ss max]
-  set setup ""
-  set hold ""
-  foreach end [find_timing_paths -to $inputs -path_delay max -corner ss -group_path_count [llength $inputs] -endpoint_path_count 1] {
-    lappend setup [$end slack]
-  }
-  foreach end [find_timing_paths -to $inputs -path_delay min -corner ff -group_path_count [llength $inputs] -endpoint_path_count 1] {
-    lappend hold [$end slack]
-  }
-  puts $file [format "%-36s %9s %9s %9s %9s" $name [ps $lead_latest] [ps $lead_earliest] \
-    [ps [tcl::mathfunc::min {*}$setup]] [ps [tcl::mathfunc::min {*}$hold]]]
+  set count [llength $inputs]
+  lassign [lead $inst] lead_latest lead_earliest
+  puts $file [format "%-36s %10s %10s %9s %9s" $name [ps $lead_latest] [ps $lead_earliest] \
+    [worst_slack -to $inputs -path_delay max -corner ss -group_path_count $count -endpoint_path_count 1] \
+    [worst_slack -to $inputs -path_delay min -corner ff -group_path_count $count -endpoint_path_count 1]]
 }
-puts $file "\nlead at FF: launching register (latest, earliest) early arrival less the macro's late arrival"
 foreach inst $srams {
   set name [$inst getName]
-  set pins [get_pins -of_objects [get_cells $name] -filter "direction != internal"]
   puts $file "\n$name"
-  puts $file [format "  %-16s %9s %9s" pin setup_ss hold_ff]
+  puts $file [format "  %-14s %9s %9s" pin setup_ss hold_ff]
   foreach pin [get_pins -of_objects [get_cells $name]] {
     set pin_name [get_property $pin lib_pin_name]
     if {$pin_name eq $::env(MACRO_CLOCK_PIN)} {
       continue
     }
-    if {[get_property $pin direction] eq "input"} {
-      set setup [lindex [find_timing_paths -to $pin -path_delay max -corner ss] 0]
-      set hold [lindex [find_timing_paths -to $pin -path_delay min -corner ff] 0]
-    } else {
-      set setup [lindex [find_timing_paths -through $pin -path_delay max -corner ss] 0]
-      set hold [lindex [find_timing_paths -through $pin -path_delay min -corner ff] 0]
-    }
-    set setup [expr {$setup eq "" ? "untimed" : [ps [$setup slack]]}]
-    set hold [expr {$hold eq "" ? "untimed" : [ps [$hold slack]]}]
-    puts $file [format "  %-16s %9s %9s" $pin_name $setup $hold]
+    set side [expr {[get_property $pin direction] eq "input" ? "-to" : "-through"}]
+    puts $file [format "  %-14s %9s %9s" $pin_name \
+      [worst_slack $side $pin -path_delay max -corner ss] [worst_slack $side $pin -path_delay min -corner ff]]
   }
 }
 close $file
 
 # clock tree
+report_cts -out_file $reports/5_cts_tree.rpt
 report_clock_latency -scenes ss > $reports/5_cts_clock.rpt
 report_clock_latency -scenes ff >> $reports/5_cts_clock.rpt
 report_clock_skew -setup -scenes ss >> $reports/5_cts_clock.rpt
 report_clock_skew -hold -scenes ff >> $reports/5_cts_clock.rpt
-report_cts >> $reports/5_cts_clock.rpt
+
+set file [open $reports/5_cts_clock.rpt a]
+puts $file "\nport registers against the mean arrival, limit [ps $port_bar] ps"
+foreach corner {ss ff tt} {
+  set worst 0
+  set worst_pin ""
+  set over 0
+  dict for {name offset} [port_offsets $corner] {
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+      set worst_pin $name
+    }
+    if {abs($offset) > $port_bar} {
+      incr over
+    }
+  }
+  puts $file [format "%s  port registers %d  worst %s ps (%s)  over %d" $corner [llength $at_ports] \
+    [ps $worst] $worst_pin $over]
+}
+close $file
 
 # clock slew at the register pins, limit at TT
+set tt [sta::find_scene tt]
 set slews {}
 foreach pin [all_registers -clock_pins] {
-  lappend slews [list [get_full_name $pin] [get_property $pin slew_max]]
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq $::env(MACRO_NAME)} {
+    continue
+  }
+  set vertex [lindex [$pin vertices] 0]
+  set slew [expr {max([$vertex slew_scenes_string rise [list $tt] max 0 3], [$vertex slew_scenes_string fall [list $tt] max 0 3])}]
+  lappend slews [list [get_full_name $pin] $slew]
 }
-set file [open $reports/5_cts_clock_slew.rpt w]
+set slews [lsort -real -index 1 -decreasing $slews]
 set over 0
-foreach row [lsort -real -index 1 -decreasing $slews] {
-  if {[lindex $row 1] > $::env(CLOCK_SLEW_LIMIT) * 1e-12} {
+foreach row $slews {
+  if {[lindex $row 1] > $::env(CLOCK_SLEW_LIMIT)} {
     incr over
   }
 }
-puts $file "clock pins [llength $slews], over $::env(CLOCK_SLEW_LIMIT) ps $over"
-foreach row [lrange [lsort -real -index 1 -decreasing $slews] 0 19] {
-  puts $file [format "  %8s  %s" [ps [lindex $row 1]] [lindex $row 0]]
+set file [open $reports/5_cts_clock_slew.rpt w]
+puts $file "register clock pins [llength $slews] at TT, over $::env(CLOCK_SLEW_LIMIT) ps: $over"
+foreach row [lrange $slews 0 19] {
+  puts $file [format "  %8.1f  %s" [lindex $row 1] [lindex $row 0]]
 }
 close $file
 

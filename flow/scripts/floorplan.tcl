@@ -185,9 +185,16 @@ proc snap_track {layer value} {
   return [expr {$best / double($dbu)}]
 }
 
-proc bus_names {bus width} {
+# the bits of a port bus, most significant first
+proc bus_names {bus} {
+  set bits {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[regexp "^${bus}\\\[(\\d+)\\\]\$" [$bterm getName] -> bit]} {
+      lappend bits $bit
+    }
+  }
   set names {}
-  for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} {
+  foreach bit [lsort -integer -decreasing $bits] {
     lappend names "${bus}\[$bit\]"
   }
   return $names
@@ -196,19 +203,22 @@ proc bus_names {bus width} {
 set band_top [expr {$cut_ly / double($dbu) - 1.0}]
 set band_bottom [expr {$core_ly + 1.0}]
 
-place_pin_column [concat in_valid [bus_names in_data 512] in_ready] \
+place_pin_column [concat in_valid [bus_names in_data] in_ready] \
   west $::env(PIN_LAYERS_WEST_EAST) $band_top $band_bottom
-place_pin_column [concat out_valid [bus_names out_data 256] out_ready] \
+place_pin_column [concat out_valid [bus_names out_data] out_ready] \
   east $::env(PIN_LAYERS_WEST_EAST) $band_top $band_bottom
 
 # south pins pair each chain's input with its output, clock and reset in the middle
+set scan_in [lreverse [bus_names scan_in]]
+set scan_out [lreverse [bus_names scan_out]]
+set half [expr {[llength $scan_in] / 2}]
 set south {}
-for {set chain 0} {$chain < 8} {incr chain} {
-  lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
+foreach input [lrange $scan_in 0 [expr {$half - 1}]] output [lrange $scan_out 0 [expr {$half - 1}]] {
+  lappend south $input $output
 }
 lappend south rst_n clk scan_en
-for {set chain 8} {$chain < 16} {incr chain} {
-  lappend south "scan_in\[$chain\]" "scan_out\[$chain\]"
+foreach input [lrange $scan_in $half end] output [lrange $scan_out $half end] {
+  lappend south $input $output
 }
 place_pin_row $south $::env(PIN_LAYERS_SOUTH) [expr {$die_ux / 2.0}] $::env(PIN_PITCH_SOUTH)
 

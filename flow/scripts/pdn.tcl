@@ -12,12 +12,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # Rails on M1 and M2, thin M5 straps to pick them up, and the M8 and M9 mesh
 # that carries the block's supply pins. M6 and M7 stay free for signals apart
-# from the via stacks between M5 and M8.
+# from the via stacks between M5 and M8. The M5 straps stand at twice the
+# kit's density, because the rails under dense flops dropped 4.4% at 5.4 um
+# in an estimate at placement and 1.6% at 2.7 um.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
 
@@ -28,10 +30,13 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # sram grid
 # The macros' VDD and VSS pins are horizontal M4 bars across the whole body.
-# M5 straps cross them and climb to the M8 mesh. The halo keeps the core M5
-# straps out of the pin channels.
+# M5 straps cross them and climb to the M8 mesh. The halo is kept to the
+# back-to-back gap. pdngen applies it on both sides, and a channel-wide halo
+# took the strap vias from the rows beside the outer macros, whose rails then
+# dropped 12%.
+set halo $::env(MACRO_GAP)
 define_pdn_grid -name sram -macro -cells $::env(MACRO_NAME) -voltage_domains CORE \
-  -halo [list $::env(MACRO_CHANNEL) $::env(MACRO_HALO_Y) $::env(MACRO_CHANNEL) 0]
+  -halo [list $halo $::env(MACRO_HALO_Y) $halo 0]
 
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
@@ -59,6 +64,8 @@ if {[llength $unconnected] > 0} {
 
 # The kit gives M8 and M9 no resistance, which stops any drop analysis on
 # this grid. The values of the extraction rules are kept in the database.
+# They are in the units of the kit's Liberty, none of which is loaded here.
+set_cmd_units -resistance kohm -distance um
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 

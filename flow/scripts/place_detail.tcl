@@ -62,7 +62,22 @@ report_checks -path_delay min -scenes ff -group_path_count 20 -endpoint_path_cou
   -format end >> $reports/4_place_hold_ff.rpt
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_drv.rpt
-report_design_area > $reports/4_place_area.rpt
+tee -quiet -file $reports/4_place_area.rpt {report_design_area}
+
+set block [ord::get_db_block]
+set row_area 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
+}
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+utl::info FLW 41 [format "standard cells fill %.1f%% of the rows" [expr {100.0 * $cell_area / $row_area}]]
 
 utl::info FLW 40 [format "setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps" \
   [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \

@@ -30,7 +30,6 @@ set core [$block getCoreArea]
 set column [expr {round($::env(SCAN_COLUMN) * $dbu)}]
 set height [$core dy]
 
-set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
@@ -42,7 +41,6 @@ foreach inst [$block getInsts] {
   set along [expr {$index % 2 == 0 ? $y : $height - $y}]
   set key [expr {$index * $height + $along}]
   set domain [[[$inst findITerm CLK] getNet] getName]
-  lappend flops [list $inst $key $domain $x $y]
   dict lappend members $domain [list $inst $key $x $y]
 }
 

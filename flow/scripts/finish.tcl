@@ -1,0 +1,108 @@
+set_thread_count $::env(NUM_THREADS)
+
+read_db $::env(BUILD)/6_2_drt.odb
+
+define_corners ss ff
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner ff $lib
+}
+
+set reports $::env(BUILD)/reports
+file mkdir $reports
+
+# fill
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set unconnected {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+      lappend unconnected [$iterm getName]
+    }
+  }
+}
+if {[llength $unconnected]} {
+  utl::error FLW 80 "[llength $unconnected] supply pins on no net: [lrange $unconnected 0 4]"
+}
+
+# database, def and netlist
+# Both are written ahead of extraction, which drops the router's patches.
+write_db $::env(BUILD)/final.odb
+write_def $::env(BUILD)/final.def
+
+set physical {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[get_lib_cells -quiet */[$master getName]] eq ""} {
+      lappend physical [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical $::env(BUILD)/final.v
+
+file copy -force $::env(FUNC_SDC) $::env(BUILD)/final.sdc
+file copy -force $::env(SHIFT_SDC) $::env(BUILD)/final_shift.sdc
+
+# parasitics
+# The extraction rules and the technology LEF hold no via resistance, so
+# the cuts take the kit's values from its RC settings (kohm there, ohm here).
+set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+while {[gets $stream line] >= 0} {
+  if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohm]} {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohm * 1000.0}]
+  }
+}
+close $stream
+
+# ASAP7 has one set of extraction rules, so both corners take the same
+# parasitics, each in a file of its own.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+foreach corner {ss ff} {
+  write_spef $::env(BUILD)/final_$corner.spef
+}
+file delete -force $::env(DESIGN_NAME).totCap
+
+# sign-off timing
+# The parasitics go in ahead of the constraints, whose port budgets take the
+# register nearest the mean clock arrival, and again after them, since a
+# load set later is not seen until the parasitics are read again.
+proc read_parasitics {} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(BUILD)/final_$corner.spef
+  }
+}
+read_parasitics
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+read_parasitics
+
+set ss [sta::find_scene ss]
+set ff [sta::find_scene ff]
+set setup_wns [sta::worst_slack_scene $ss max]
+set hold_wns [sta::worst_slack_scene $ff min]
+
+set file [open $reports/6_final_timing.rpt w]
+puts $file "mode func, extracted parasitics"
+puts $file [format "setup at SS  wns %8.1f ps  tns %10.1f ps" [expr {min(0, $setup_wns) * 1e12}] \
+  [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}]]
+puts $file [format "hold at FF   wns %8.1f ps  tns %10.1f ps" [expr {min(0, $hold_wns) * 1e12}] \
+  [expr {[sta::total_negative_slack_scene_cmd $ff min] * 1e12}]]
+close $file
+report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 1 >> $reports/6_final_timing.rpt
+report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 \
+  -digits 1 >> $reports/6_final_timing.rpt
+report_clock_skew -setup -scenes ss >> $reports/6_final_timing.rpt
+report_clock_skew -hold -scenes ff >> $reports/6_final_timing.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_drv.rpt
+report_design_area
+
+utl::info FLW 81 [format "setup WNS at SS %.1f ps, hold WNS at FF %.1f ps" \
+  [expr {$setup_wns * 1e12}] [expr {$hold_wns * 1e12}]]
