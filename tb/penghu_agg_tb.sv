@@ -920,6 +920,7 @@ module penghu_agg_tb;
   bit           ready_minus2;
 
   bit           reset_request;
+  bit           hold_until_ready;
   bit           reset_low_before;
   bit           in_reset_sequence;
   longint       reset_start;
@@ -1034,7 +1035,7 @@ module penghu_agg_tb;
 
   function automatic void drive_ingest();
     transfer_now = 1'b0;
-    if (!offered && send_q.size() > 0 && noise.range(0, 99) < send_percent) begin
+    if (!offered && !(hold_until_ready && in_reset_sequence) && send_q.size() > 0 && noise.range(0, 99) < send_percent) begin
       offered = 1'b1;
       offered_item = send_q.pop_front();
     end
@@ -1344,6 +1345,28 @@ module penghu_agg_tb;
     reset_segment(10);
     start_stream();
     reset_when_busy(6, 60, 1'b0);
+
+    // resets of one and two cycles while one-edge runs are in flight, each
+    // followed by a stream over all 256 merge rows that runs to its end; the
+    // number of intervals after each reset varies, so the interval cut by
+    // the reset takes both parities. beats accepted before t+3 are lost, so
+    // the sender waits for in_ready to rise
+    hold_until_ready = 1'b1;
+    for (int length = 1; length <= 2; length++) begin
+      for (int round = 0; round < 3; round++) begin
+        stream.begin_interval(1, 6, 256, 1);
+        stream.stage_random(1, 256, 64, 1, 2, 0, 128, 1'b1);
+        stream.commit_shard(0);
+        stream.end_interval('0);
+        start_stream();
+        reset_when_busy(length, 40 + 8 * round, 1'b0);
+        for (int interval = 0; interval <= round; interval++)
+          stream.random_interval(1, 6, 256, 2, 100, 32, 1, 2, 0);
+        start_stream();
+        run_stream();
+      end
+    end
+    hold_until_ready = 1'b0;
 
     reset_segment(4);
     stream.random_interval(1, 6, 256, 2, 100, 32, 1, 2, 0);
@@ -1819,6 +1842,7 @@ module penghu_agg_tb;
     ready_minus1 = 1'b1;
     ready_minus2 = 1'b1;
     reset_request = 1'b0;
+    hold_until_ready = 1'b0;
     reset_low_before = 1'b0;
     in_reset_sequence = 1'b0;
     reset_start = 0;
