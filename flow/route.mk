@@ -7,7 +7,6 @@ export CTS_MAX_DELAY_BUFFERS = 8
 export SRAM_CLOCK_BUFFER     = BUFx8_ASAP7_75t_$(PRIMARY_VT)
 export SRAM_LEAD             = 50
 export SRAM_LEAD_MIN         = 40
-export SRAM_TAP_RADIUS       = 30
 export PORT_SKEW_SHARE       = 0.05
 export CLOCK_SLEW_LIMIT      = 60
 

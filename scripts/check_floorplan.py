@@ -189,7 +189,7 @@ def check_macros(block, settings):
             miss("macro", f"{key} at x {um(block, box.xMin()):.3f} um is off the placement grid")
         if not inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"):
             miss("macro", f"{key} is {inst.getPlacementStatus()}, not fixed")
-        expected = "MY" if index % 2 == 0 else "R0"
+        expected = "R180" if index % 2 == 0 else "MX"
         if inst.getOrient() != expected:
             miss("macro", f"{key} is {inst.getOrient()}, not {expected}")
         pin = inst.findITerm("rd_out[0]").getBBox()

@@ -29,13 +29,17 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
+proc update_timing {} {
+  sta::worst_slack_cmd max
+}
+
 proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
 
-# Clock arrival at a pin for one corner, early (min) or late (max), in seconds.
+# Clock arrival at a pin for one corner, early (min) or late (max), in
+# seconds. The caller brings the timing up to date first (update_timing).
 proc clock_arrival {pin corner side} {
-  sta::worst_slack_cmd max
   set found {}
   set vertex [lindex [$pin vertices] 0]
   set paths [$vertex path_iterator rise $side]
@@ -89,13 +93,13 @@ estimate_parasitics -placement
 # sram branch
 # Each macro's clock pin stands 84 um above the nearest row and loads 25 fF,
 # so the last stage of its branch is mostly wire, which does not speed up
-# at FF. Each macro gets a buffer below it, fed by a buffer of its own
-# beside the tree's root. That feed is moved along the tree nets near the
-# root until the macro leads its latest launching register by the lead at
-# FF. A lead taken deep in the tree shares most of the registers' path, so
-# it grows least at SS. Where even the port net is too late, the register
-# tree is delayed behind it by one more buffer and the feeds are chosen
-# again.
+# at FF. Each macro gets a buffer below it, fed by a buffer of its own that
+# taps the register tree. The tap moves until the macro leads its latest
+# launching register by the lead at FF. A branch taken deep in the tree
+# shares more of the registers' path, so its lead grows less at SS and
+# loses less to the derates. Where even the port net is too late, the
+# register tree is delayed behind it by one more buffer and the taps are
+# chosen again.
 proc launch_pins {inst} {
   set inputs [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"]
   set clocks {}
@@ -111,6 +115,7 @@ proc launch_pins {inst} {
 # lead against the latest and the earliest launching register
 proc lead {inst} {
   global launch
+  update_timing
   set latest -1
   set earliest 1
   foreach pin [dict get $launch [$inst getName]] {
@@ -147,18 +152,22 @@ proc root_loads {} {
   return $pins
 }
 
-# The port net and the register tree's nets whose driver lies near the root,
-# earliest first.
+# The port net and every net of the register tree outside the clock gates,
+# earliest first: {net arrival x y}.
 proc taps {} {
-  global clock_net feeds block root_xy dbu
-  set found [list [list $clock_net [net_arrival $clock_net]]]
+  global clock_net feeds leaves root_xy
+  update_timing
+  set found {}
   set queue [list $clock_net]
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
+    if {$net eq $clock_net} {
+      lappend found [list $net [net_arrival $net] {*}$root_xy]
+    }
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [dict exists $feeds [$inst getName]]
+      if {![$iterm isInputSignal] || [dict exists $feeds [$inst getName]] || [dict exists $leaves [$inst getName]]
           || ![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
@@ -167,10 +176,7 @@ proc taps {} {
         continue
       }
       lappend queue [$output getNet]
-      lassign [lrange [$output getAvgXY] 1 2] x y
-      if {abs($x - [lindex $root_xy 0]) + abs($y - [lindex $root_xy 1]) <= $::env(SRAM_TAP_RADIUS) * $dbu} {
-        lappend found [list [$output getNet] [net_arrival [$output getNet]]]
-      }
+      lappend found [list [$output getNet] [net_arrival [$output getNet]] {*}[lrange [$output getAvgXY] 1 2]]
     }
   }
   return [lsort -real -index 1 $found]
@@ -187,9 +193,9 @@ foreach inst $srams {
 }
 
 set feeds {}
-set root_inst [[$block findInst [get_full_name [get_cells -of_objects [lindex [root_loads] 0]]]] getBBox]
-set root_xy [list [$root_inst xMin] [$root_inst yMin]]
-set root_location [list [expr {[lindex $root_xy 0] / double($dbu)}] [expr {[lindex $root_xy 1] / double($dbu)}]]
+set leaves {}
+set root_xy [[$block findInst [get_full_name [get_cells -of_objects [lindex [root_loads] 0]]]] getLocation]
+set root_location [lmap value $root_xy {expr {$value / double($dbu)}}]
 
 foreach inst $srams {
   connect_pin [$clock_net getName] [$inst getName]/$::env(MACRO_CLOCK_PIN)
@@ -207,7 +213,8 @@ foreach inst $srams {
   set feed [insert_buffer -load_pins [get_pins [get_full_name $leaf]/A] \
     -buffer_cell $::env(CTS_ROOT_BUFFER) -location $root_location \
     -buffer_name clkbuf_sram_feed_$index -net_name clknet_sram_feed_$index]
-  dict set feeds [get_full_name $feed] $inst
+  dict set leaves [get_full_name $leaf] $inst
+  dict set feeds [get_full_name $feed] [list $inst [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]]
   incr index
 }
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
@@ -218,28 +225,44 @@ for {set round 1} {$round <= 10} {incr round} {
   set candidates [taps]
   set moved 0
   set short 0
-  dict for {feed inst} $feeds {
+  dict for {feed entry} $feeds {
+    lassign $entry inst leaf_xy
     set lead_latest [lindex [lead $inst] 0]
     if {$lead_latest >= $lead_target && $lead_latest <= $lead_ceiling} {
       continue
     }
+    # Of the taps that keep the lead in its window, the one nearest the
+    # macro's buffer; else the latest that keeps the lead.
     set tap [[[$block findInst $feed] findITerm A] getNet]
     set now [net_arrival $tap]
     set best ""
+    set best_distance ""
+    set latest ""
     foreach row $candidates {
-      lassign $row net arrival
+      lassign $row net arrival x y
       set expected [expr {$lead_latest - ($arrival - $now)}]
-      if {$expected >= $lead_target + 5e-12} {
-        set best $net
+      if {$expected < $lead_target + 5e-12} {
+        continue
+      }
+      set latest $row
+      set distance [expr {abs($x - [lindex $leaf_xy 0]) + abs($y - [lindex $leaf_xy 1])}]
+      if {$expected <= $lead_ceiling && ($best eq "" || $distance < $best_distance)} {
+        set best $row
+        set best_distance $distance
       }
     }
     if {$best eq ""} {
-      set best [lindex $candidates 0 0]
+      set best $latest
+    }
+    if {$best eq ""} {
+      set best [lindex $candidates 0]
       incr short
     }
-    if {$best ne $tap} {
+    lassign $best net arrival x y
+    if {$net ne $tap} {
       disconnect_pin [$tap getName] $feed/A
-      connect_pin [$best getName] $feed/A
+      connect_pin [$net getName] $feed/A
+      [$block findInst $feed] setLocation $x $y
       incr moved
     }
   }

@@ -35,8 +35,11 @@ initialize_floorplan \
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # macro row
-# Pins face each other in pairs: the west macro of a pair is mirrored (MY) so
-# its pins point east, the east one stays R0 with its pins to the west.
+# Pins face each other in pairs: the west macro of a pair is turned R180 so
+# its pins point east, the east one is mirrored MX with its pins to the west.
+# Both are upside down against R0, which puts the address, enable and clock
+# pins next to the logic band, since the macro's input setup paths are the
+# tight ones. The read data, with 600 ps of slack, comes from the far end.
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(MACRO_NAME)} {
@@ -75,7 +78,7 @@ set index 0
 foreach key $order {
   set inst [find_macro $macros $key]
   set x_dbu [expr {int(round(($x - $core_lx) * $dbu / $site_w)) * $site_w + round($core_lx * $dbu)}]
-  set orient [expr {$index % 2 == 0 ? "MY" : "R0"}]
+  set orient [expr {$index % 2 == 0 ? "R180" : "MX"}]
   $inst setOrient $orient
   $inst setLocation $x_dbu [expr {round($macro_y * $dbu)}]
   $inst setPlacementStatus FIRM
@@ -83,6 +86,23 @@ foreach key $order {
   set x [expr {$x + ($index % 2 == 0 ? $::env(MACRO_CHANNEL) : $::env(MACRO_GAP))}]
   incr index
 }
+
+# Turned upside down, the pins sit half an M4 pitch off the tracks, so the
+# row is lowered by that much to put every pin centre on an M4 track.
+set m4_grid [$block findTrackGrid [$tech findLayer M4]]
+set m4_tracks [$m4_grid getGridY]
+set m4_pitch [expr {[lindex $m4_tracks 1] - [lindex $m4_tracks 0]}]
+set m4_first [lindex $m4_tracks 0]
+set probe [[lindex $macros 0] findITerm rd_out\[0\]]
+set pin_y [expr {([[$probe getBBox] yMin] + [[$probe getBBox] yMax]) / 2}]
+set drop [expr {($pin_y - $m4_first) % $m4_pitch}]
+foreach inst $macros {
+  set location [$inst getLocation]
+  $inst setPlacementStatus PLACED
+  $inst setLocation [lindex $location 0] [expr {[lindex $location 1] - $drop}]
+  $inst setPlacementStatus FIRM
+}
+set macro_y [expr {([lindex [[lindex $macros 0] getLocation] 1]) / double($dbu)}]
 
 # rows
 # Rows are cut across the whole macro row, channels and gaps included, and
