@@ -18,7 +18,7 @@ YOSYS    = yosys
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place timing bench clean FORCE
+.PHONY: all synth floorplan pdn place timing bench ci clean FORCE
 
 all: place
 
@@ -63,7 +63,15 @@ timing: $(BUILD)/reports/4_2_dpl_timing_ss.rpt
 
 # checks
 bench:
-	signoff run signoff/penghu_agg.toml --only lock,design,bench
+	signoff run signoff/penghu_agg.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# continuous integration: function checks, the flow through placement, the
+# early sign-off of the placed database and the floorplan targets
+ci:
+	signoff run signoff/penghu_agg.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(BUILD)/signoff/function
+	$(MAKE) place
+	signoff run signoff/penghu_agg.toml --early $(BUILD)/4_2_dpl.odb -j $(NUM_THREADS) --out $(BUILD)/signoff/early
+	$(MAKE) check-floorplan check-floorplan-selftest
 
 clean:
 	rm -rf $(BUILD)

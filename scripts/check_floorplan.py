@@ -11,6 +11,7 @@ UTILIZATION_TOLERANCE = 0.5
 ASPECT_TOLERANCE = 0.03
 CHANNEL_RANGE = (6.0, 8.0)
 GAP_RANGE = (0.5, 1.5)
+M4_HALF_PITCH = 0.024
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 WEST = re.compile(r"^in_(valid|ready|data\[\d+\])$")
@@ -180,7 +181,8 @@ def check_macros(block, settings):
     boxes = [inst.getBBox() for inst in row]
 
     for index, (key, inst, box) in enumerate(zip(order, row, boxes)):
-        if box.yMax() != core.yMax():
+        # flush within the half M4 pitch that puts the upside-down pins on track
+        if not 0 <= core.yMax() - box.yMax() <= M4_HALF_PITCH * block.getDbUnitsPerMicron():
             miss("macro", f"{key} top at {um(block, box.yMax()):.3f} um is not flush with the core top "
                  f"at {um(block, core.yMax()):.3f} um")
         if box.xMin() % grid or box.yMin() % grid:
@@ -199,8 +201,9 @@ def check_macros(block, settings):
             miss("macro", f"{key} pins face {facing}, not {wanted}")
         if (pin.yMin() + pin.yMax()) // 2 not in m4_tracks:
             miss("macro", f"{key} has its M4 pins off the M4 tracks")
-        if pin.yMin() - box.yMin() > box.yMax() - pin.yMax():
-            miss("macro", f"{key} has rd_out away from the logic band")
+        control = inst.findITerm("ce_in").getBBox()
+        if control.yMin() - box.yMin() > box.yMax() - control.yMax():
+            miss("macro", f"{key} has its address and enable pins away from the logic band")
         if index > 0 and boxes[index - 1].xMax() > box.xMin():
             miss("macro", f"{key} is not east of {order[index - 1]}")
     bottoms = {box.yMin() for box in boxes}

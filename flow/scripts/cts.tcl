@@ -17,8 +17,7 @@ foreach lib $::env(TYPICAL_LIB_FILES) {
 read_sdc $::env(SDC_FILE)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_ROUTE_LAYERS)
 
 # The platform estimates clock wires at 51 ohm/um, more than any layer the
 # tree routes on, so the tree is sized for the layer given here.
@@ -183,7 +182,7 @@ proc taps {} {
 }
 
 set lead_target [expr {$::env(SRAM_LEAD) * 1e-12}]
-set lead_ceiling [expr {$lead_target + 20e-12}]
+set lead_ceiling [expr {$lead_target + 15e-12}]
 set launch {}
 foreach inst $srams {
   dict set launch [$inst getName] [launch_pins $inst]
@@ -214,7 +213,7 @@ foreach inst $srams {
     -buffer_cell $::env(CTS_ROOT_BUFFER) -location $root_location \
     -buffer_name clkbuf_sram_feed_$index -net_name clknet_sram_feed_$index]
   dict set leaves [get_full_name $leaf] $inst
-  dict set feeds [get_full_name $feed] [list $inst [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]]
+  dict set feeds [get_full_name $feed] $inst
   incr index
 }
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
@@ -225,34 +224,19 @@ for {set round 1} {$round <= 10} {incr round} {
   set candidates [taps]
   set moved 0
   set short 0
-  dict for {feed entry} $feeds {
-    lassign $entry inst leaf_xy
+  dict for {feed inst} $feeds {
     set lead_latest [lindex [lead $inst] 0]
     if {$lead_latest >= $lead_target && $lead_latest <= $lead_ceiling} {
       continue
     }
-    # Of the taps that keep the lead in its window, the one nearest the
-    # macro's buffer; else the latest that keeps the lead.
+    # the latest tap that keeps the lead, else the port net
     set tap [[[$block findInst $feed] findITerm A] getNet]
     set now [net_arrival $tap]
     set best ""
-    set best_distance ""
-    set latest ""
     foreach row $candidates {
-      lassign $row net arrival x y
-      set expected [expr {$lead_latest - ($arrival - $now)}]
-      if {$expected < $lead_target + 5e-12} {
-        continue
-      }
-      set latest $row
-      set distance [expr {abs($x - [lindex $leaf_xy 0]) + abs($y - [lindex $leaf_xy 1])}]
-      if {$expected <= $lead_ceiling && ($best eq "" || $distance < $best_distance)} {
+      if {$lead_latest - ([lindex $row 1] - $now) >= $lead_target} {
         set best $row
-        set best_distance $distance
       }
-    }
-    if {$best eq ""} {
-      set best $latest
     }
     if {$best eq ""} {
       set best [lindex $candidates 0]
@@ -291,10 +275,11 @@ if {[tcl::mathfunc::min {*}$leads] < $::env(SRAM_LEAD_MIN)} {
 
 # port registers
 # Registers on port paths must lie within 5% of the period of the mean
-# arrival, the midpoint of early and late, at every corner. A late one is
-# hung on the net above its leaf buffer, an early one gets a buffer of its
-# own. The scan ports are left out, since functional mode holds scan_en and
-# the shift period is ten times longer.
+# arrival, the midpoint of early and late, at every corner. An early one
+# gets a buffer of its own, acted on at 80% of the limit to leave room for
+# routing. A late one is only reported: hung higher on the tree, its long
+# wire broke the clock slew limit. The scan ports are left out, since
+# functional mode holds scan_en and the shift period is ten times longer.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -317,7 +302,7 @@ proc port_registers {} {
   foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
     dict set found [get_full_name $pin] 1
   }
-  return [dict keys $found]
+  return $found
 }
 
 # offsets from the mean arrival at one corner, in seconds
@@ -331,7 +316,7 @@ proc port_offsets {corner} {
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set offsets {}
   dict for {pin corners} $sinks {
-    if {[get_full_name $pin] in $at_ports} {
+    if {[dict exists $at_ports [get_full_name $pin]]} {
       dict set offsets [get_full_name $pin] [expr {[dict get $corners $corner] - $mean}]
     }
   }
@@ -343,16 +328,8 @@ set period [expr {[get_property [get_clocks $::env(CLOCK_PORT)] period] * 1e-12}
 set port_bar [expr {$::env(PORT_SKEW_SHARE) * $period}]
 set index 0
 dict for {name offset} [port_offsets ss] {
-  set pin [get_pins $name]
-  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  # acted on at 80% of the limit, to leave room for routing
-  if {$offset > 0.8 * $port_bar && [string match BUF* [get_property $leaf ref_name]]} {
-    set above [get_nets -of_objects [get_pins [get_full_name $leaf]/A]]
-    disconnect_pin [get_full_name [get_nets -of_objects $pin]] $name
-    connect_pin [get_full_name $above] $name
-    incr index
-  } elseif {$offset < -0.8 * $port_bar} {
-    insert_buffer -load_pins $pin -buffer_cell [lindex $::env(CTS_BUFFERS) 0] \
+  if {$offset < -0.8 * $port_bar} {
+    insert_buffer -load_pins [get_pins $name] -buffer_cell [lindex $::env(CTS_BUFFERS) 0] \
       -buffer_name clkbuf_port_$index -net_name clknet_port_$index
     incr index
   }
@@ -361,7 +338,7 @@ if {$index} {
   detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
   estimate_parasitics -placement
 }
-utl::info FLW 57 "$index port registers moved on the tree"
+utl::info FLW 57 "$index early port registers delayed"
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -371,7 +348,13 @@ estimate_parasitics -placement
 # repair
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 
+# Buffers that repair puts on wires to the macros' top pins land in the pin
+# channels, and legalization moves them far away. Setup is repaired again
+# from the legal places.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
 estimate_parasitics -placement
@@ -383,9 +366,9 @@ set setup_wns [sta::worst_slack_scene $ss max]
 set hold_wns [sta::worst_slack_scene $ff min]
 
 set file [open $reports/5_cts_timing.rpt w]
-puts $file [format "setup at SS  wns %8s ps  tns %10s ps" [ps [expr {min(0, $setup_wns)}]] \
+puts $file [format "setup at SS  worst slack %8s ps  tns %10s ps" [ps $setup_wns] \
   [ps [sta::total_negative_slack_scene_cmd $ss max]]]
-puts $file [format "hold at FF   wns %8s ps  tns %10s ps" [ps [expr {min(0, $hold_wns)}]] \
+puts $file [format "hold at FF   worst slack %8s ps  tns %10s ps" [ps $hold_wns] \
   [ps [sta::total_negative_slack_scene_cmd $ff min]]]
 close $file
 report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 \
@@ -457,7 +440,7 @@ foreach corner {ss ff tt} {
       incr over
     }
   }
-  puts $file [format "%s  port registers %d  worst %s ps (%s)  over %d" $corner [llength $at_ports] \
+  puts $file [format "%s  port registers %d  worst %s ps (%s)  over %d" $corner [dict size $at_ports] \
     [ps $worst] $worst_pin $over]
 }
 close $file

@@ -90,9 +90,9 @@ set hold_wns [sta::worst_slack_scene $ff min]
 
 set file [open $reports/6_final_timing.rpt w]
 puts $file "mode func, extracted parasitics"
-puts $file [format "setup at SS  wns %8.1f ps  tns %10.1f ps" [expr {min(0, $setup_wns) * 1e12}] \
+puts $file [format "setup at SS  worst slack %8.1f ps  tns %10.1f ps" [expr {$setup_wns * 1e12}] \
   [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}]]
-puts $file [format "hold at FF   wns %8.1f ps  tns %10.1f ps" [expr {min(0, $hold_wns) * 1e12}] \
+puts $file [format "hold at FF   worst slack %8.1f ps  tns %10.1f ps" [expr {$hold_wns * 1e12}] \
   [expr {[sta::total_negative_slack_scene_cmd $ff min] * 1e12}]]
 close $file
 report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 \

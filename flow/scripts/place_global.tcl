@@ -9,7 +9,12 @@ read_db $::env(BUILD)/3_pdn.odb
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
-read_sdc $::env(FUNC_SDC)
+# the flow stops on a constraint that names nothing
+sta::with_output_to_variable sdc_messages { read_sdc $::env(FUNC_SDC) }
+puts -nonewline $sdc_messages
+if {[regexp {STA-0(36[3-9]|47[01])} $sdc_messages]} {
+  utl::error FLW 41 "the constraints name objects that are not in the design"
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -198,5 +203,12 @@ foreach members $chains {
 }
 utl::info FLW 31 [format "%d chains, %.0f um of flop to flop distance, %d domain crossings" \
   $chain_count [expr {$length / double($dbu)}] $crossings]
+
+# and on an endpoint that no constraint reaches, once the chains are in
+sta::with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints }
+if {[string match "*unconstrained endpoint*" $setup_report]} {
+  puts $setup_report
+  utl::error FLW 42 "endpoints without a constraint after scan stitching"
+}
 
 write_db $::env(BUILD)/4_1_gpl.odb
