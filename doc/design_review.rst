@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it: ordinary operation, limits,
 errors and mode changes, and budgets. A second review of the plan added R13 to
-R15. Each row gives the failing case, its severity, the fix now in the
+R15, and the first placement added R16. Each row gives the failing case, its severity, the fix now in the
 specification, and the testbench run (``+test=NAME``) or flow run that covers
 it.
 
@@ -136,3 +136,14 @@ it.
        written bit is set at M0, and an assertion checks the 4-cycle
        read-add-write.
      - ``review_runs`` (one-edge runs to one row across shard boundaries)
+   * - R16
+     - With the macros upright, as the plan placed them, the address, enable
+       and clock pins sat 78 to 84 um up the pin edge, away from the band.
+       The merge enable paths met placed setup by 10 ps, and a 60 ps SRAM clock
+       lead took them to -94 ps. The plan's free rows below the control pins
+       could not serve those pins.
+     - high
+     - The macros are turned upside down (R180 and MX), pins still facing in
+       pairs, so that the control pins face the band and the read data, with
+       600 ps of slack, comes from the far end.
+     - Run 02 (placed setup +9.8 to +77.2 ps); floorplan check script

@@ -276,8 +276,14 @@ five pin channels of 6 to 8 um and four back-to-back gaps of about 1 um, 201 to
 14 um beside a macro get no taps. The macros obstruct M1 to M4 only, so wires
 leave their pins on M5 to M7 over the macro bodies.
 
-Each macro's read data pins are on the lower part of its pin edge, so the
-macros stand upright with ``rd_out`` nearest the logic band. The logic lies in
+A macro's pins run along one long edge: read data in the lower 37 um, write
+data in the middle, and address, enable, write and clock in the top 6 um when
+it stands upright. The macros are turned upside down (``R180`` for the west
+macro of a pair, ``MX`` for the east one), so that the address and enable
+pins, whose setup paths are the tight ones, lie next to the logic band. The
+read data, with about 600 ps of slack, comes from the far end. Turned over,
+the pins sit half an M4 pitch off the tracks, so the row stands 0.024 um
+below the core top. The logic lies in
 the band below the row: ingest at the west end under the window macros, the
 lanes in the middle, the merge datapath under the merge macros and the output
 stage at the east end. The west pins lie in bit order along the band's height
@@ -294,6 +300,22 @@ flop swapped from ``DFFHQNx1`` to ``SDFHx1``, plus the taps. The outline script
 (``scripts/outline.py``) reads the synthesis report and prints the core width
 and height at 1.4:1, and checks that the macro row fits the width. The outline
 is frozen at RTL freeze.
+
+===============================  ==================
+Item                             Value
+===============================  ==================
+Macros                           14,045 um2
+Synthesized cells                8,258 um2
+Scan swap (11,356 flops)         829 um2
+Core                             240.84 x 172.80 um
+Core area                        41,617 um2
+Die, 2.16 um margin              245.16 x 177.12 um
+Utilization at floorplan         55.82%
+===============================  ==================
+
+The core height is a multiple of 2.16 um (eight rows), and the die margin is
+one such step, so the row pitch and the M4 track grid line up at the core
+top.
 
 Power grid
 ~~~~~~~~~~

@@ -1,0 +1,15 @@
+Runs
+====
+
+Each run that decided something has a record beside this table.
+
+=====  =============================  ================  ==========  ==========  ===========  ==========  =====  ============
+Run    Change                         Stage reached     WNS, ps     TNS, ps     Hold, ps     Overflow    DRC    Area, um2
+=====  =============================  ================  ==========  ==========  ===========  ==========  =====  ============
+01     First synthesis                synthesis         +221.6      0           n/a          n/a         n/a    8,258 cells
+02a    Macros upright                 detailed place    +9.8        0           -9.0 (FF)    0 (est.)    n/a    23,303
+02b    Macros upside down             detailed place    +77.2       0           -8.0 (FF)    not run     n/a    23,561
+=====  =============================  ================  ==========  ==========  ===========  ==========  =====  ============
+
+WNS and TNS are setup at SS; hold is at FF with ideal clocks before the clock
+tree. Area is cells, taps and macros at that stage.

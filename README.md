@@ -20,12 +20,12 @@ Figures come from commit `@COMMIT@` and the runs named beside them (runs/).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | @PLACED_WNS@ ps worst setup slack after detailed placement, estimated parasitics | 02 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +77.2 ps worst setup slack after detailed placement (placement parasitics, ideal clocks) | 02 |
 | Hold at FF | 8 ps uncertainty | not yet repaired (clock tree open) | 02 |
 | Sustained rate | at least 28 MACs per cycle | 31.27 MACs per cycle (`+test=workload`) | bench |
 | Size | about 50,000 cells | 61,529 cells, 8,258 um2, 11,356 flops | 01 |
-| Starting utilization | 56% | @UTIL@% | 02 |
-| Core aspect ratio | about 1.4:1 | @ASPECT@ | 02 |
+| Starting utilization | 56% | 55.82% | 02 |
+| Core aspect ratio | about 1.4:1 | 1.394 (240.84 x 172.80 um core) | 02 |
 | SLVT share | at most 28% of cells | 23.0% at synthesis | 01 |
 | Static IR drop | at most 3% per rail | open (estimate at placement in run 02) | 02 |
 | Coverage | 90% of lines and branches | passes | bench |
