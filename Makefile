@@ -72,6 +72,53 @@ ci:
 	$(MAKE) place
 	signoff run signoff/penghu_agg.toml --early $(BUILD)/4_2_dpl.odb -j $(NUM_THREADS) --out $(BUILD)/signoff/early
 	$(MAKE) check-floorplan check-floorplan-selftest
+	$(MAKE) reset-x-sim scan-sim
+
+# scan shift and four-state reset simulations
+SCAN_SIM = openroad -no_init -no_splash -threads $(NUM_THREADS) -python scripts/scan_shift_sim.py
+
+.PHONY: scan-sim scan-sim-selftest reset-x-sim reset-x-sim-selftest
+
+scan-sim: $(BUILD)/4_2_dpl.odb
+	$(SCAN_SIM) --odb $(BUILD)/4_2_dpl.odb --work $(BUILD)/scan_sim --threads $(NUM_THREADS)
+
+# The self-test spoils two copies of the placed database, one with the scan
+# inputs of two flops in chains 0 and 1 swapped and one with a clock gate's
+# test enable on its functional enable. It passes only when the simulation
+# fails on each for that reason.
+scan-sim-selftest: $(BUILD)/4_2_dpl.odb
+	@mkdir -p $(BUILD)/scan_sim_selftest
+	@for defect in swap gate; do \
+	  case $$defect in \
+	    swap) reason="^FAIL chain 0 stream: scan_out\[0\] follows" ;; \
+	    gate) reason="^FAIL gate .*: passed [0-9]* of" ;; \
+	  esac; \
+	  $(SCAN_SIM) --odb $(BUILD)/4_2_dpl.odb --spoil $$defect --output $(BUILD)/scan_sim_selftest/$$defect.odb \
+	    > $(BUILD)/scan_sim_selftest/$$defect.spoil.log 2>&1 \
+	    || { echo "selftest: cannot spoil $$defect"; exit 1; }; \
+	  grep "^wrote" $(BUILD)/scan_sim_selftest/$$defect.spoil.log; \
+	  $(SCAN_SIM) --odb $(BUILD)/scan_sim_selftest/$$defect.odb --work $(BUILD)/scan_sim_selftest/$$defect \
+	    --threads $(NUM_THREADS) > $(BUILD)/scan_sim_selftest/$$defect.log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "$$reason" $(BUILD)/scan_sim_selftest/$$defect.log; then \
+	    echo "selftest: the $$defect defect was not caught (exit $$status)"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(BUILD)/scan_sim_selftest/$$defect.log; \
+	done
+	@echo "selftest: both defects caught"
+
+reset-x-sim:
+	scripts/reset_x_sim.sh $(BUILD)/reset_x_sim
+
+# the self-test removes the reset of out_valid in a copy of its RTL file
+reset-x-sim-selftest:
+	@mkdir -p $(BUILD)/reset_x_sim_selftest
+	@scripts/reset_x_sim.sh --spoil $(BUILD)/reset_x_sim_selftest > $(BUILD)/reset_x_sim_selftest/run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL control" $(BUILD)/reset_x_sim_selftest/run.log; then \
+	  echo "selftest: the missing reset was not caught (exit $$status)"; exit 1; \
+	fi; \
+	grep -e "^cycle" -e "^FAIL" $(BUILD)/reset_x_sim_selftest/run.log
+	@echo "selftest: the missing reset of out_valid was caught"
 
 clean:
 	rm -rf $(BUILD)

@@ -103,9 +103,9 @@ def trace_chains(block):
     outputs = {f"scan_out[{chain}]" for chain in range(CHAINS)}
     chains = []
     for chain in range(CHAINS):
-        bterm = block.findBTerm(f"scan_in[{chain}]")
         record = {"flops": [], "inverters": 0, "end": None, "problem": None}
         chains.append(record)
+        bterm = block.findBTerm(f"scan_in[{chain}]")
         if bterm is None or bterm.getNet() is None:
             record["problem"] = f"scan_in[{chain}] is missing or unconnected"
             continue
@@ -134,6 +134,10 @@ def trace_chains(block):
     return chains
 
 
+def intact(chain, record):
+    return record["problem"] is None and record["end"] == f"scan_out[{chain}]"
+
+
 def check_structure(block, chains):
     for chain in range(CHAINS):
         if block.findBTerm(f"scan_out[{chain}]") is None:
@@ -145,7 +149,7 @@ def check_structure(block, chains):
     for chain, record in enumerate(chains):
         if record["problem"]:
             fail(f"chain {chain}", record["problem"])
-        elif record["end"] != f"scan_out[{chain}]":
+        elif not intact(chain, record):
             fail(f"chain {chain}", f"scan_in[{chain}] reaches {record['end']}")
         for inst in record["flops"]:
             owner.setdefault(inst.getId(), []).append(chain)
@@ -160,6 +164,16 @@ def check_structure(block, chains):
     return len(scan_flops)
 
 
+def gated_flops(block):
+    gated = {}
+    for inst in block.getInsts():
+        if is_scan_flop(inst):
+            source = clock_source(inst)
+            if isinstance(source, odb.dbInst):
+                gated[inst.getId()] = plain_name(source)
+    return gated
+
+
 def spoil(defect, block, chains):
     if defect == "swap":
         # two flops in the middle of chains 0 and 1 swap their scan inputs
@@ -171,17 +185,14 @@ def spoil(defect, block, chains):
         second_si.disconnect()
         first_si.connect(second_net)
         second_si.connect(first_net)
-        return f"{first.getName()} (chain 0) and {second.getName()} (chain 1) swap their SI nets"
+        return f"{plain_name(first)} (chain 0) and {plain_name(second)} (chain 1) swap their SI nets"
     if defect == "gate":
         # the gate with the most flops takes its test enable from its functional enable
         counts = {}
-        for inst in block.getInsts():
-            if is_scan_flop(inst):
-                source = clock_source(inst)
-                if isinstance(source, odb.dbInst):
-                    counts[source.getName()] = counts.get(source.getName(), 0) + 1
+        for name in gated_flops(block).values():
+            counts[name] = counts.get(name, 0) + 1
         name = max(counts, key=counts.get)
-        gate = block.findInst(name)
+        gate = [inst for inst in block.getInsts() if is_gate(inst) and plain_name(inst) == name][0]
         test_enable = gate.findITerm("SE")
         test_enable.disconnect()
         test_enable.connect(gate.findITerm("ENA").getNet())
@@ -201,11 +212,12 @@ def physical_masters(block):
 def write_models(work, masters):
     kit = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/verilog/stdcell")
     cells = os.path.join(work, "cells")
-    os.makedirs(cells, exist_ok=True)
+    shutil.rmtree(cells, ignore_errors=True)
+    os.makedirs(cells)
     files = []
 
-    # combinational cells, one copy of the RVT models per threshold voltage;
-    # the primitives at the end are only used by the sequential cells
+    # Combinational cells are copies of the RVT models, one per threshold
+    # voltage. The table primitives at the end serve only the sequential cells.
     for source in KIT_SOURCES:
         with open(os.path.join(kit, f"asap7sc7p5t_{source}.v")) as file:
             text = file.read()
@@ -216,11 +228,11 @@ def write_models(work, masters):
                 file.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{vt}", text))
             files.append(path)
 
-    # The kit's scan flop is built on a table primitive that races in a
-    # two-state simulator, so the flops get a plain model of the same function.
+    # The kit's scan flop is built on a table primitive that races in this
+    # simulator, so the flops get a plain model of the same function.
     lines = []
     for master in masters:
-        if re.match(r"^SDFH", master):
+        if master.startswith("SDFH"):
             lines += [
                 f"module {master} (output logic QN, input logic D, input logic SE, input logic SI, input logic CLK);",
                 "  always_ff @(posedge CLK)",
@@ -242,7 +254,7 @@ def write_models(work, masters):
     for master in masters:
         if not master.startswith("ICG"):
             continue
-        binds.append(f"bind {master} scan_gate_monitor monitor (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));")
+        binds.append(f"bind {master} scan_gate_monitor monitor (.CLK(CLK), .ENA(ENA), .GCLK(GCLK));")
         if master != modelled:
             path = os.path.join(cells, f"{master}.sv")
             with open(path, "w") as file:
@@ -269,15 +281,15 @@ def run(command, log, seconds):
         try:
             result = subprocess.run(command, stdout=file, stderr=subprocess.STDOUT, timeout=seconds)
         except subprocess.TimeoutExpired:
-            raise RuntimeError(f"{command[0]} timed out after {seconds} s, see {log}")
+            raise RuntimeError(f"{os.path.basename(command[0])} timed out after {seconds} s, see {log}")
     if result.returncode != 0:
-        raise RuntimeError(f"{command[0]} exited with {result.returncode}, see {log}")
+        raise RuntimeError(f"{os.path.basename(command[0])} exited with {result.returncode}, see {log}")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True, help="placed and stitched database")
-    parser.add_argument("--work", required=True, help="folder for the netlist, models and simulation")
+    parser.add_argument("--work", help="folder for the netlist, models and simulation")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--spoil", choices=["swap", "gate"])
@@ -287,11 +299,6 @@ def main():
     start = time.time()
     if not os.path.isfile(args.odb):
         raise FileNotFoundError(args.odb)
-    if shutil.which("verilator") is None and not args.spoil:
-        raise FileNotFoundError("verilator is not on PATH")
-    if not os.environ.get("FLOW_HOME"):
-        raise RuntimeError("FLOW_HOME is not set")
-
     tech = openroad.Tech()
     design = openroad.Design(tech)
     design.readDb(args.odb)
@@ -304,20 +311,18 @@ def main():
         print(f"wrote {args.output}: {text}")
         return 0
 
-    scan_flop_count = check_structure(block, chains)
+    if args.work is None:
+        raise ValueError("--work is needed for the simulation")
+    if shutil.which("verilator") is None:
+        raise FileNotFoundError("verilator is not on PATH")
+    if not os.environ.get("FLOW_HOME"):
+        raise RuntimeError("FLOW_HOME is not set")
 
-    # flops per clock gate and chain
-    gated = {}
-    gates = {}
-    for inst in block.getInsts():
-        if is_scan_flop(inst):
-            source = clock_source(inst)
-            if isinstance(source, odb.dbInst):
-                gated[inst.getId()] = plain_name(source)
-        elif is_gate(inst):
-            gates[plain_name(inst)] = 0
+    scan_flop_count = check_structure(block, chains)
+    gated = gated_flops(block)
+    gates = {plain_name(inst): 0 for inst in block.getInsts() if is_gate(inst)}
     for name in gated.values():
-        gates[name] = gates.get(name, 0) + 1
+        gates[name] += 1
 
     # netlist without the physical-only cells
     os.makedirs(args.work, exist_ok=True)
@@ -331,20 +336,24 @@ def main():
     masters = sorted({inst.getMaster().getName() for inst in block.getInsts()} - set(physical))
     models = write_models(args.work, masters)
 
-    # build
+    # The C++ of a flat netlist compiles in a third of the time without
+    # optimization, and the shift test runs in well under a second either way.
+    # The machine is shared, so the build takes four jobs at most.
     objects = os.path.join(args.work, "obj")
     shutil.rmtree(objects, ignore_errors=True)
     build_start = time.time()
-    run(["verilator", "--binary", "--timing", "-j", str(args.threads), "--top-module", "scan_shift_tb",
+    jobs = min(args.threads, 4)
+    run(["verilator", "--binary", "--timing", "-j", str(jobs), "--top-module", "scan_shift_tb",
          "-Mdir", objects, "-o", "scan_shift_tb", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-         "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD", os.path.abspath(TESTBENCH), netlist] + models,
+         "-Wno-SPECIFYIGN", "-Wno-TIMESCALEMOD", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
+         os.path.abspath(TESTBENCH), netlist] + models,
         os.path.join(args.work, "build.log"), BUILD_SECONDS)
     build_seconds = time.time() - build_start
 
-    # simulate
+    # simulate, telling the testbench only about chains that reach their own port
     plusargs = [f"+verilator+seed+{args.seed}"]
     for chain, record in enumerate(chains):
-        if record["problem"] is None and record["end"] == f"scan_out[{chain}]":
+        if intact(chain, record):
             inverting = len(record["flops"]) + record["inverters"]
             plusargs += [f"+length{chain}={len(record['flops'])}", f"+inverted{chain}={inverting % 2}"]
     simulation_log = os.path.join(args.work, "simulation.log")
@@ -353,59 +362,67 @@ def main():
     run_seconds = time.time() - run_start
     with open(simulation_log) as file:
         log = file.read()
-
-    # results per chain
-    results = {}
-    for chain, phase, checked, wrong in re.findall(r"^chain (\d+) (stream|unload): (\d+) bits checked, (\d+) wrong", log, re.M):
-        results[(int(chain), phase)] = (int(checked), int(wrong))
-    for line in re.findall(r"^chain \d+: scan_out follows .*$", log, re.M):
-        print(line)
-    summary = re.search(r"^scan shift simulation: (\d+) failures", log, re.M)
-    if summary is None:
+    if re.search(r"^scan shift simulation: \d+ failures", log, re.M) is None:
         fail("simulation", f"no summary line in {simulation_log}")
+
+    # results per chain and phase
+    results = {}
+    for chain, phase, checked, wrong in re.findall(r"^chain (\d+) (\w+): (\d+) bits checked, (\d+) wrong", log, re.M):
+        results[(int(chain), phase)] = (int(checked), int(wrong))
+        if int(wrong):
+            fail(f"chain {chain} {phase}", f"{wrong} of {checked} bits wrong")
+    for chain, phase, text in re.findall(r"^chain (\d+) (\w+): scan_out follows scan_in (.*)$", log, re.M):
+        fail(f"chain {chain} {phase}", f"scan_out[{chain}] follows scan_in[{chain}] {text}")
+    for chain, record in enumerate(chains):
+        for phase in ("stream", "unload"):
+            if intact(chain, record) and (chain, phase) not in results:
+                fail(f"chain {chain} {phase}", "no result")
 
     # results per clock gate
     passed = {}
-    for name, shift, through, low in re.findall(r"^gate (.*)\.monitor: (\d+) shift edges, (\d+) passed, (\d+) with the enable low", log, re.M):
-        name = re.sub(r"^scan_shift_tb\.dut\.", "", name)
-        passed[name] = (int(shift), int(through), int(low))
+    pattern = r"^gate scan_shift_tb\.dut\.(.*)\.monitor: (\d+) shift edges, (\d+) passed, (\d+) with the enable low"
+    for name, edges, through, low in re.findall(pattern, log, re.M):
+        passed[name] = (int(edges), int(through), int(low))
     for name in sorted(gates):
         if name not in passed:
             fail(f"gate {name}", "no monitor result")
             continue
-        shift, through, low = passed[name]
-        if through != shift:
-            fail(f"gate {name}", f"passed {through} of {shift} shift edges")
+        edges, through, low = passed[name]
+        if through != edges:
+            fail(f"gate {name}", f"passed {through} of {edges} shift edges")
         if low == 0:
-            fail(f"gate {name}", "its enable was never low while shifting, so the test enable is not shown")
+            fail(f"gate {name}", "never passed an edge with its enable low, so the test enable is not shown")
 
+    # reports
     print(f"{'chain':>5} {'flops':>6} {'inverters':>9} {'polarity':>9} {'gated':>6} {'gates':>5} "
-          f"{'enable low':>10} {'stream':>11} {'unload':>11}")
+          f"{'enable low':>10} {'stream':>10} {'unload':>10}")
+    owners = {}
     for chain, record in enumerate(chains):
         flops = len(record["flops"])
         polarity = "inverted" if (flops + record["inverters"]) % 2 else "true"
-        chain_gates = {gated[inst.getId()] for inst in record["flops"] if inst.getId() in gated}
-        gated_flops = sum(1 for inst in record["flops"] if inst.getId() in gated)
+        chain_gates = sorted({gated[inst.getId()] for inst in record["flops"] if inst.getId() in gated})
+        for name in chain_gates:
+            owners.setdefault(name, []).append(str(chain))
+        behind = sum(1 for inst in record["flops"] if inst.getId() in gated)
         lows = [passed[name][2] for name in chain_gates if name in passed]
-        low = min(lows) if lows else 0
         columns = []
         for phase in ("stream", "unload"):
-            if (chain, phase) not in results:
-                columns.append("missing")
-                fail(f"chain {chain} {phase}", "no result")
-                continue
-            checked, wrong = results[(chain, phase)]
-            columns.append(f"{checked - wrong}/{checked}")
-            if wrong:
-                fail(f"chain {chain} {phase}", f"{wrong} of {checked} bits wrong")
-        print(f"{chain:>5} {flops:>6} {record['inverters']:>9} {polarity:>9} {gated_flops:>6} {len(chain_gates):>5} "
-              f"{low:>10} {columns[0]:>11} {columns[1]:>11}")
-
+            checked, wrong = results.get((chain, phase), (0, 0))
+            columns.append(f"{checked - wrong}/{checked}" if (chain, phase) in results else "untested")
+        print(f"{chain:>5} {flops:>6} {record['inverters']:>9} {polarity:>9} {behind:>6} {len(chain_gates):>5} "
+              f"{min(lows) if lows else '-':>10} {columns[0]:>10} {columns[1]:>10}")
+    print()
+    print(f"{'clock gate':<52} {'flops':>5} {'edges':>6} {'passed':>6} {'enable low':>10}  chains")
+    for name in sorted(gates):
+        edges, through, low = passed.get(name, (0, 0, 0))
+        print(f"{name:<52} {gates[name]:>5} {edges:>6} {through:>6} {low:>10}  {' '.join(owners.get(name, []))}")
+    print()
     total = sum(len(record["flops"]) for record in chains)
-    gated_total = sum(1 for record in chains for inst in record["flops"] if inst.getId() in gated)
-    print(f"{total} of {scan_flop_count} scan flops on {CHAINS} chains, {gated_total} behind {len(gates)} clock gates")
-    print(f"enable low column: fewest shift edges that any gate of the chain passed with its functional enable low")
+    print(f"{total} of {scan_flop_count} scan flops on {CHAINS} chains, {len(gated)} of them behind {len(gates)} clock gates")
+    print("enable low: shift edges that a gate passed while its functional enable was 0 "
+          "(per chain, the fewest over the chain's gates)")
     print(f"build {build_seconds:.0f} s, simulation {run_seconds:.1f} s, total {time.time() - start:.0f} s")
+
     for line in failures:
         print(line)
     if failures:

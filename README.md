@@ -38,10 +38,10 @@ Figures come from commit `@COMMIT@` and the runs named beside them (runs/).
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | Self-checking testbench; `tb/models/` holds the SRAM overwrite model and a clock-gate model for simulation |
 | `model/` | Bit-exact reference model |
-| `tests/cases/` | Scaling vectors and their generator |
+| `tests/` | Scaling vectors and their generator (`cases/`), scan and reset testbenches |
 | `constraints/` | One SDC per mode (`func.sdc`, `shift.sdc`) and the flow's variant |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `scripts/` | Outline derivation, floorplan check, layout picture |
+| `scripts/` | Outline derivation, floorplan check, layout picture, scan and reset simulations |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, design review |
 | `runs/` | Run table and records |
@@ -66,6 +66,8 @@ and a stage runs again only when the content of one of its inputs changed.
 | `make place` | global placement with scan stitching, repair, detailed placement, timing reports |
 | `make check-floorplan` | floorplan and scan targets held against the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
+| `make scan-sim` | shift simulation through all 16 chains of the placed netlist |
+| `make reset-x-sim` | four-state Icarus simulation: no control output unknown after reset |
 
 ## Test
 
@@ -76,8 +78,8 @@ The test command, which CI runs, is:
 It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow
 through placement (which stops on a constraint that names nothing, an
 unconstrained endpoint, an illegal macro or an unconnected supply),
-`signoff run --early` on the placed database, and the floorplan check with its
-self-test.
+`signoff run --early` on the placed database, the floorplan check with its
+self-test, the four-state reset simulation and the scan shift simulation.
 
 ## Open items
 
