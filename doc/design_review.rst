@@ -93,7 +93,8 @@ it.
      - medium
      - Every clock gate is an ``agg_clock_gate`` instance with its test enable
        on ``scan_en``.
-     - Scan shift simulation through every chain
+     - Scan shift simulation through every chain (``make scan-sim``), which
+       checks every gate while its functional enable is 0
    * - R11
      - A clock lead of 40 to 80 ps at the SRAMs, set at SS, shrinks to 20 to
        47 ps at FF, below what hold on the SRAM inputs needs.
@@ -101,7 +102,8 @@ it.
      - The lead is set at FF, at least 40 ps after derates, and the SRAM setup
        paths are checked at SS with the larger lead. Rows near the macros'
        control pins stay free for hold buffers.
-     - First clock-tree run
+     - Run 03 (leads of 51 to 64 ps at FF, setup at SS and hold at FF on
+       every macro pin)
    * - R12
      - A one-entry flush register binds the issue stage at exactly 8 edges
        per destination, since the credit loop is about 8 cycles.

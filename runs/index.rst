@@ -9,7 +9,8 @@ Run    Change                         Stage reached     WNS, ps     TNS, ps     
 01     First synthesis                synthesis         +221.6      0           n/a          n/a         n/a    8,258 cells
 02a    Macros upright                 detailed place    +9.8        0           -9.0 (FF)    0 (est.)    n/a    23,303
 02b    Macros upside down             detailed place    +77.2       0           -8.0 (FF)    not run     n/a    23,561
+03     Clock tree, SRAM branch        clock tree        +2.2        0           +9.7 (FF)    not run     n/a    24,182
 =====  =============================  ================  ==========  ==========  ===========  ==========  =====  ============
 
-WNS and TNS are setup at SS; hold is at FF with ideal clocks before the clock
-tree. Area is cells, taps and macros at that stage.
+WNS and TNS are setup at SS; hold is at FF, with ideal clocks before the
+clock tree and propagated clocks from run 03 on. Area is cells, taps and macros at that stage.
