@@ -10,6 +10,8 @@ Run    Change                         Stage reached     WNS, ps     TNS, ps     
 02a    Macros upright                 detailed place    +9.8        0           -9.0 (FF)    0 (est.)    n/a    23,303
 02b    Macros upside down             detailed place    +77.2       0           -8.0 (FF)    not run     n/a    23,561
 03     Clock tree, SRAM branch        clock tree        +2.2        0           +9.7 (FF)    not run     n/a    24,182
+04     Global route                   global route      +1.3        0           +2.1 (FF)    0           n/a    24,216
+04     Detailed route                 stopped (pins)    n/a         n/a         n/a          n/a         n/a    n/a
 =====  =============================  ================  ==========  ==========  ===========  ==========  =====  ============
 
 WNS and TNS are setup at SS; hold is at FF, with ideal clocks before the

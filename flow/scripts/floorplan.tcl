@@ -178,9 +178,14 @@ proc place_pin_row {names layers center pitch} {
   }
 }
 
+# a pin runs along its layer's direction, one wire wide, so that the router
+# can reach it on the track it sits on
 proc pin_size {layer} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set width [expr {[$tech_layer getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  if {[$tech_layer getDirection] eq "HORIZONTAL"} {
+    return [list 0.2 $width]
+  }
   return [list $width 0.2]
 }
 
