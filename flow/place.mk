@@ -23,12 +23,12 @@ $(eval $(call stage,place_detail,$(BUILD)/4_2_dpl.odb,$(SCRIPTS)/place_detail.tc
 check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/4_2_dpl.odb
 	$(CHECK_FLOORPLAN) --floorplan $(BUILD)/2_floorplan.odb --placed $(BUILD)/4_2_dpl.odb
 
-# The self-test spoils a copy of the placed database twice, one macro moved
-# down and one west pin moved to the north edge, and passes only when the
-# check fails on each for that reason.
+# The self-test spoils a copy of the placed database three times, one macro
+# moved down, one west pin moved to the north edge and every cell swapped to
+# SLVT, and passes only when the check fails on each for that reason.
 check-floorplan-selftest: $(BUILD)/2_floorplan.odb $(BUILD)/4_2_dpl.odb
 	@mkdir -p $(BUILD)/selftest
-	@for defect in macro pin; do \
+	@for defect in macro pin slvt; do \
 	  $(CHECK_FLOORPLAN) --spoil $$defect --placed $(BUILD)/4_2_dpl.odb \
 	    --output $(BUILD)/selftest/$$defect.odb > $(BUILD)/selftest/$$defect.spoil.log 2>&1 \
 	    || { echo "selftest: cannot spoil $$defect"; exit 1; }; \
@@ -39,7 +39,7 @@ check-floorplan-selftest: $(BUILD)/2_floorplan.odb $(BUILD)/4_2_dpl.odb
 	  fi; \
 	  grep "^MISS $$defect" $(BUILD)/selftest/$$defect.log; \
 	done
-	@echo "selftest: both defects caught"
+	@echo "selftest: all three defects caught"
 
 # picture of the placed design
 layout-png: $(BUILD)/4_2_dpl.odb

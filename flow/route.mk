@@ -24,17 +24,19 @@ export LAYER_ADJUSTMENTS    = M1 0.5 M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1
 export DETAILED_ROUTE_ITERS = 64
 
 # finish
-# Plain fillers only: decap placed after routing can break spacing to wires.
+# Fill is plain filler only, because decap placed after routing can break
+# spacing to the wires.
 export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
 export LAYER_MAP  = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # The fakeram macros ship without layout, so their cells stay empty in the GDS.
 export GDS_ALLOW_EMPTY = $(MACRO_NAME)
+PYTHON_EXE ?= python3
 
 # engineering change
-# ECO_EDITS names a Tcl file of netlist edits; left empty, the round only
-# repairs timing on sign-off's parasitics.
+# ECO_EDITS can name a Tcl file of netlist edits. Left empty, the round only
+# repairs timing on the sign-off parasitics.
 export ECO_SPEF_DIR ?= build/signoff/$(DESIGN_NAME)/parasitics
 export ECO_EDITS    ?=
 

@@ -12,6 +12,7 @@ ASPECT_TOLERANCE = 0.03
 CHANNEL_RANGE = (6.0, 8.0)
 GAP_RANGE = (0.5, 1.5)
 M4_HALF_PITCH = 0.024
+SLVT_LIMIT = 28.0
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 
 WEST = re.compile(r"^in_(valid|ready|data\[\d+\])$")
@@ -265,6 +266,16 @@ def check_scan(block, stage):
         miss("scan", f"{stage} has {len(open_pins)} open scan pins, such as {open_pins[:3]}")
 
 
+def check_vt(block, stage):
+    cells = [inst for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER")]
+    slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
+    share = 100.0 * slvt / max(1, len(cells))
+    print(f"{stage}: {slvt} of {len(cells)} cells SLVT, {share:.1f}% (limit {SLVT_LIMIT}%)")
+    if share > SLVT_LIMIT:
+        miss("slvt", f"{stage} has {share:.1f}% SLVT cells, above {SLVT_LIMIT}%")
+
+
 def spoil(defect, placed, output):
     db, block = load(placed)
     if defect == "macro":
@@ -283,6 +294,12 @@ def spoil(defect, placed, output):
         odb.dbBox.destroy(box)
         x = die.xMax() // 2
         odb.dbBox_create(bpin, layer, x, die.yMax() - width, x + height, die.yMax())
+    elif defect == "slvt":
+        for inst in block.getInsts():
+            name = inst.getMaster().getName()
+            twin = db.findMaster(re.sub(r"_(L|R)$", "_SL", name))
+            if twin is not None and twin.getName() != name:
+                inst.swapMaster(twin)
     else:
         raise ValueError(defect)
     odb.write_db(db, output)
@@ -295,7 +312,7 @@ def main():
     parser.add_argument("--placed", required=True, help="4_2_dpl.odb")
     parser.add_argument("--settings", default="flow/floorplan.cfg")
     parser.add_argument("--limits", default="signoff/penghu_agg.limits.toml")
-    parser.add_argument("--spoil", choices=["macro", "pin"])
+    parser.add_argument("--spoil", choices=["macro", "pin", "slvt"])
     parser.add_argument("--output")
     args = parser.parse_args()
 
@@ -321,6 +338,7 @@ def main():
         check_rows(placed, boxes)
     check_layers(settings, args.limits)
     check_scan(placed, "placement")
+    check_vt(placed, "placement")
 
     for line in misses:
         print(line)

@@ -32,7 +32,8 @@ if {[llength $unconnected]} {
 }
 
 # database, def and netlist
-# Both are written ahead of extraction, which drops the router's patches.
+# The database and the DEF are written ahead of extraction, which drops the
+# router's patches.
 write_db $::env(BUILD)/final.odb
 write_def $::env(BUILD)/final.def
 

@@ -67,7 +67,8 @@ for cell in merged.each_cell():
         errors.append(f"{cell.name} is an orphan cell")
 
 # Every via of the DEF, arrays counted in full, must come out as an
-# instance of a via cell in the top cell.
+# instance of a via cell in the top cell. A via is any name that follows a
+# point in a routing statement, whether or not its definition was found.
 text = open(def_file).read()
 via_names = set(re.findall(r"^\s*-\s+(\S+)", text[text.find("\nVIAS "):text.find("\nEND VIAS")], re.M))
 for path in lef_files:
@@ -75,14 +76,15 @@ for path in lef_files:
 
 expected = 0
 for section in ("SPECIALNETS", "NETS"):
-    body = text[text.find(f"\n{section} "):text.find(f"\nEND {section}")]
-    tokens = body.split()
-    for index, token in enumerate(tokens):
-        if token in via_names and tokens[index - 1] == ")":
-            if index + 4 < len(tokens) and tokens[index + 1] == "DO" and tokens[index + 3] == "BY":
-                expected += int(tokens[index + 2]) * int(tokens[index + 4])
-            else:
-                expected += 1
+    tokens = text[text.find(f"\n{section} "):text.find(f"\nEND {section}")].split()
+    for index in range(1, len(tokens)):
+        token = tokens[index]
+        if tokens[index - 1] != ")" or token in ("(", ")", ";", "+", "NEW", "MASK", "RECT", "VIRTUAL") or token.lstrip("-").isdigit():
+            continue
+        if index + 4 < len(tokens) and tokens[index + 1] == "DO" and tokens[index + 3] == "BY":
+            expected += int(tokens[index + 2]) * int(tokens[index + 4])
+        else:
+            expected += 1
 
 found = 0
 for instance in merged_top.each_inst():

@@ -26,7 +26,7 @@ Figures come from commit `@COMMIT@` and the runs named beside them (runs/).
 | Size | about 50,000 cells | 61,529 cells, 8,258 um2, 11,356 flops | 01 |
 | Starting utilization | 56% | 55.82% | 02 |
 | Core aspect ratio | about 1.4:1 | 1.394 (240.84 x 172.80 um core) | 02 |
-| SLVT share | at most 28% of cells | 23.0% at synthesis | 01 |
+| SLVT share | at most 28% of cells | 23.0% at synthesis, 17.1% after placement | 01, 02 |
 | Static IR drop | at most 3% per rail | open (estimate at placement in run 02) | 02 |
 | Coverage | 90% of lines and branches | passes | bench |
 | Mutants | 26 of 30 and 14 of 20 caught | passes, 1 survivor listed below | bench |
