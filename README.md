@@ -10,26 +10,30 @@ hardened flat on ASAP7 at 1.0 GHz.
 
 ![placed layout](runs/02_placement.png)
 
-The tile is **not signed off**. The RTL, testbench and flow through detailed
-placement are in place and meet their targets; the clock tree, routing, the
-hand-off views and the full sign-off run are still open.
+The tile is **not signed off**. The RTL, testbench, constraints and flow
+through global routing are in place. Detailed routing, the GDS, the hand-off
+views and the whole sign-off run are still open, and the RTL is not frozen.
 
 ## Targets and results
 
-Figures come from commit `@COMMIT@` and the runs named beside them (runs/).
+Figures come from the RTL of commit `c57270c`, unchanged since, and the runs
+named beside them (`runs/`). The bench figures are from `signoff run --only
+lock,design,bench,coverage,mutants` on commit `550cb25`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +77.2 ps worst setup slack after detailed placement (placement parasitics, ideal clocks) | 02 |
-| Hold at FF | 8 ps uncertainty | not yet repaired (clock tree open) | 02 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +77.2 ps after placement, +2.2 ps after the clock tree, +1.3 ps after global route (estimated parasitics) | 02, 03, 04 |
+| SRAM clock lead | at least 40 ps at FF | 51 to 64 ps | 03 |
+| Global-route overflow | none | none | 04 |
+| Hold at FF | 8 ps uncertainty | +2.1 ps after global route (estimated parasitics) | 04 |
 | Sustained rate | at least 28 MACs per cycle | 31.27 MACs per cycle (`+test=workload`) | bench |
 | Size | about 50,000 cells | 61,529 cells, 8,258 um2, 11,356 flops | 01 |
 | Starting utilization | 56% | 55.82% | 02 |
 | Core aspect ratio | about 1.4:1 | 1.394 (240.84 x 172.80 um core) | 02 |
 | SLVT share | at most 28% of cells | 23.0% at synthesis, 17.1% after placement | 01, 02 |
-| Static IR drop | at most 3% per rail | open (estimate at placement in run 02) | 02 |
+| Static IR drop | at most 3% per rail | not measured by sign-off; 1.5% (VDD) and 1.6% (VSS) estimated on an earlier placement with 20% activity, an estimate resting on the SRAMs' typical-only power | 02 |
 | Coverage | 90% of lines and branches | passes | bench |
-| Mutants | 26 of 30 and 14 of 20 caught | passes, 1 survivor listed below | bench |
+| Mutants | 26 of 30 and 14 of 20 caught | passes; 1 survivor, listed below | bench |
 
 ## Layout of the repository
 
@@ -83,4 +87,28 @@ self-test, the four-state reset simulation and the scan shift simulation.
 
 ## Open items
 
-@OPEN@
+* Detailed routing has not completed. The first attempt stopped on pin access
+  for the west and east pins (run 04); the pins are now drawn along their
+  layer, and the flow runs again from the floorplan. Fill, the GDS, the final
+  netlist, the SPEF, the LEF and the Liberty views follow it.
+* No whole `signoff run` has been made, so `signoff/pending` is not written
+  yet. Only the function checks, the early run and the project's own checks
+  have been run.
+* Four register clock pins have a slew above the 60 ps limit at TT after the
+  clock tree (run 03).
+* Setup margin at SS is +1.3 ps at global route (run 04); routing may need an
+  ECO round.
+* Static IR drop has only the estimate of run 02.
+* One mutant survives: the clock of one output-queue gate inverted. It moves
+  that entry's load to the falling edge of the same cycle, with the same data,
+  and the readout credits never write an entry that is being read, so no
+  zero-delay simulation can tell it apart.
+* `scan_en` is held by case analysis in both sign-off modes, so the path from
+  `scan_en` to every scan-enable pin is timed only by the flow's SDC, with the
+  shift budget over ten cycles. No capture mode is signed off.
+* The design has 61,529 cells against the planned 50,000 (run 01); the locked
+  `cells` limit of 100,000 is not near.
+* The RTL and the outline (240.84 x 172.80 um core) are not frozen yet.
+* The kit's `fakeram_256x128` Liberty gives 1,375.9 um2 of area against
+  1,404.5 um2 in its LEF, and its SS and FF RVT `SIMPLE` libraries disagree on
+  some XOR, XNOR and half-adder arcs (STA-1111 warnings).
