@@ -12,6 +12,9 @@ Run    Change                         Stage reached     WNS, ps     TNS, ps     
 03     Clock tree, SRAM branch        clock tree        +2.2        0           +9.7 (FF)    not run     n/a    24,182
 04     Global route                   global route      +1.3        0           +2.1 (FF)    0           n/a    24,216
 04     Detailed route                 stopped (pins)    n/a         n/a         n/a          n/a         n/a    n/a
+05     Pins along their layers        placement         +40.4       0           -8.7 (FF)    n/a         n/a    23,549
+05                                    clock tree        +5.6        0           +9.7 (FF)    n/a         n/a    24,163
+05                                    global route      +1.0        0           -36.1 (FF)   0           n/a    24,193
 =====  =============================  ================  ==========  ==========  ===========  ==========  =====  ============
 
 WNS and TNS are setup at SS; hold is at FF, with ideal clocks before the

@@ -8,7 +8,7 @@ two's complement, and sends the scaled INT8 sums east on a 256-bit stream. It
 holds ten 256 x 128 SRAMs (four for the window, six for the merge) and is
 hardened flat on ASAP7 at 1.0 GHz.
 
-![placed layout](runs/02_placement.png)
+![placed layout](runs/05_placement.png)
 
 The tile is **not signed off**. The RTL, testbench, constraints and flow
 through global routing are in place. Detailed routing, the GDS, the hand-off
@@ -22,15 +22,15 @@ lock,design,bench,coverage,mutants` on commit `550cb25`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +77.2 ps after placement, +2.2 ps after the clock tree, +1.3 ps after global route (estimated parasitics) | 02, 03, 04 |
-| SRAM clock lead | at least 40 ps at FF | 51 to 64 ps | 03 |
-| Global-route overflow | none | none | 04 |
-| Hold at FF | 8 ps uncertainty | +2.1 ps after global route (estimated parasitics) | 04 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +40.4 ps after placement, +5.6 ps after the clock tree, +1.0 ps after global route (estimated parasitics) | 05 |
+| SRAM clock lead | at least 40 ps at FF | 50 to 65 ps | 05 |
+| Global-route overflow | none | none | 05 |
+| Hold at FF | 8 ps uncertainty | +9.7 ps after the clock tree; -36.1 ps on one scan path after global route | 05 |
 | Sustained rate | at least 28 MACs per cycle | 31.27 MACs per cycle (`+test=workload`) | bench |
 | Size | about 50,000 cells | 61,529 cells, 8,258 um2, 11,356 flops | 01 |
-| Starting utilization | 56% | 55.82% | 02 |
-| Core aspect ratio | about 1.4:1 | 1.394 (240.84 x 172.80 um core) | 02 |
-| SLVT share | at most 28% of cells | 23.0% at synthesis, 17.1% after placement | 01, 02 |
+| Starting utilization | 56% | 55.82% | 02, 05 |
+| Core aspect ratio | about 1.4:1 | 1.394 (240.84 x 172.80 um core) | 02, 05 |
+| SLVT share | at most 28% of cells | 23.0% at synthesis, 17.1% after placement | 01, 05 |
 | Static IR drop | at most 3% per rail | not measured by sign-off; 1.5% (VDD) and 1.6% (VSS) estimated on an earlier placement with 20% activity, an estimate resting on the SRAMs' typical-only power | 02 |
 | Coverage | 90% of lines and branches | passes | bench |
 | Mutants | 26 of 30 and 14 of 20 caught | passes; 1 survivor, listed below | bench |
@@ -88,16 +88,16 @@ self-test, the four-state reset simulation and the scan shift simulation.
 ## Open items
 
 * Detailed routing has not completed. The first attempt stopped on pin access
-  for the west and east pins (run 04); the pins are now drawn along their
-  layer, and the flow runs again from the floorplan. Fill, the GDS, the final
-  netlist, the SPEF, the LEF and the Liberty views follow it.
+  for the west and east pins (run 04); with the pins drawn along their layer,
+  pin access completes (run 05). Fill, the GDS, the final netlist, the SPEF,
+  the LEF and the Liberty views follow the detailed route.
 * No whole `signoff run` has been made, so `signoff/pending` is not written
   yet. Only the function checks, the early run and the project's own checks
   have been run.
-* Four register clock pins have a slew above the 60 ps limit at TT after the
-  clock tree (run 03).
-* Setup margin at SS is +1.3 ps at global route (run 04); routing may need an
-  ECO round.
+* One register clock pin (the `out_ready` capture flop) has a slew of 169 ps
+  against the 60 ps limit at TT after the clock tree (run 05).
+* Setup margin at SS is +1.0 ps at global route, and one scan path misses hold
+  at FF by 36 ps (run 05); routing will need an ECO round.
 * Static IR drop has only the estimate of run 02.
 * One mutant survives: the clock of one output-queue gate inverted. It moves
   that entry's load to the falling edge of the same cycle, with the same data,
