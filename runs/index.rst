@@ -7,7 +7,7 @@ Each run that decided something has a record beside this table.
 Run    Change                         Stage reached     WNS, ps     TNS, ps     Hold, ps     Overflow    DRC    Area, um2
 =====  =============================  ================  ==========  ==========  ===========  ==========  =====  ============
 01     First synthesis                synthesis         +221.6      0           n/a          n/a         n/a    8,258 cells
-02a    Macros upright                 detailed place    +9.8        0           -9.0 (FF)    0 (est.)    n/a    23,303
+02a    Macros upright                 detailed place    +9.8        0           -9.0 (FF)    0 (est.)    n/a    23,528
 02b    Macros upside down             detailed place    +77.2       0           -8.0 (FF)    not run     n/a    23,561
 03     Clock tree, SRAM branch        clock tree        +2.2        0           +9.7 (FF)    not run     n/a    24,182
 04     Global route                   global route      +1.3        0           +2.1 (FF)    0           n/a    24,216

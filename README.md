@@ -35,6 +35,23 @@ lock,design,bench,coverage,mutants` on commit `550cb25`.
 | Coverage | 90% of lines and branches | passes | bench |
 | Mutants | 26 of 30 and 14 of 20 caught | passes; 1 survivor, listed below | bench |
 
+## Testbench runs
+
+| Run | What it drives |
+|---|---|
+| `workload` | F = 32, D = 256, S = 256, 8 to 12 edges per destination, no backpressure; prints `FIGURE macs_per_cycle` |
+| `lengths` | intervals at F = 64, 128 and 256 |
+| `backpressure` | random `out_ready`, slow and bursty sender |
+| `scale` | shift 0 and 15, ties, saturation, and the generated scaling table |
+| `reset` | resets of 1 to 6 cycles in mid-traffic on both streams, a beat offered in the first cycle after reset |
+| `review_runs` | end of stream, one destination in both passes, D = 1 back to back, one-edge runs to one row across shards (R1, R15) |
+| `review_empty` | empty intervals between and after live ones, early CONFIG of an empty interval (R2, R13) |
+| `review_prefetch` | FEATURE blocks of a later interval before its CONFIG, across an empty interval (R14) |
+| `review_readout` | backpressure during readout while the next interval flushes one row behind (R3, R8) |
+| `review_d64` | S = 256, D = 64 rate, merge and window rows rewritten with fewer bits set (R4, R5) |
+| `short_runs` | runs of 1 to 7 edges (R12) |
+| `malformed` | unknown header kinds, occupancy bits at or above N, degree over 256, the two deadlock cases |
+
 ## Layout of the repository
 
 | Folder | Contents |
