@@ -69,22 +69,29 @@ for cell in merged.each_cell():
 # Every via of the DEF, arrays counted in full, must come out as an
 # instance of a via cell in the top cell. A via is any name that follows a
 # point in a routing statement, whether or not its definition was found.
-text = open(def_file).read()
-via_names = set(re.findall(r"^\s*-\s+(\S+)", text[text.find("\nVIAS "):text.find("\nEND VIAS")], re.M))
+via_names = set()
 for path in lef_files:
     via_names |= set(re.findall(r"^\s*VIA\s+(\S+)", open(path).read(), re.M))
 
+keywords = {"NEW", "MASK", "RECT", "VIRTUAL"}
+placed = re.compile(r"\)\s+([A-Za-z_]\S*)(?:\s+DO\s+(\d+)\s+BY\s+(\d+))?")
 expected = 0
-for section in ("SPECIALNETS", "NETS"):
-    tokens = text[text.find(f"\n{section} "):text.find(f"\nEND {section}")].split()
-    for index in range(1, len(tokens)):
-        token = tokens[index]
-        if tokens[index - 1] != ")" or token in ("(", ")", ";", "+", "NEW", "MASK", "RECT", "VIRTUAL") or token.lstrip("-").isdigit():
+section = None
+with open(def_file) as stream:
+    for line in stream:
+        words = line.split()
+        if not words:
             continue
-        if index + 4 < len(tokens) and tokens[index + 1] == "DO" and tokens[index + 3] == "BY":
-            expected += int(tokens[index + 2]) * int(tokens[index + 4])
-        else:
-            expected += 1
+        if words[0] in ("VIAS", "SPECIALNETS", "NETS"):
+            section = words[0]
+        elif words[0] == "END" and len(words) > 1 and words[1] == section:
+            section = None
+        elif section == "VIAS" and words[0] == "-":
+            via_names.add(words[1])
+        elif section in ("SPECIALNETS", "NETS"):
+            for name, columns, rows in placed.findall(line):
+                if name not in keywords:
+                    expected += int(columns) * int(rows) if columns else 1
 
 found = 0
 for instance in merged_top.each_inst():

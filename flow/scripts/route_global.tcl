@@ -57,6 +57,16 @@ global_route -start_incremental
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_timing.rpt
 
+# Buffers that repair puts on wires to the macros' top pins land in the pin
+# channels, and legalization moves them far away. Setup is repaired again
+# from the legal places.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+
+global_route -start_incremental
+detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_setup.rpt
+
 check_placement -verbose
 estimate_parasitics -global_routing
 
