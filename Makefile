@@ -18,7 +18,7 @@ YOSYS    = yosys
 OPENROAD = openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place timing bench ci clean FORCE
+.PHONY: all synth floorplan pdn place timing bench ci signoff clean FORCE
 
 all: place
 
@@ -54,12 +54,14 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_2_dpl.odb timing
 
 # placed timing
-$(eval $(call stage,timing,$(BUILD)/reports/4_2_dpl_timing_ss.rpt,$(SCRIPTS)/report_timing.tcl $(FLOW_INPUTS) $(SHIFT_SDC) $(BUILD)/4_2_dpl.odb,TIMING_ODB=$(BUILD)/4_2_dpl.odb $(OPENROAD) $(SCRIPTS)/report_timing.tcl))
+TIMING_REPORT = { TIMING_MODE=func $(OPENROAD) $(SCRIPTS)/report_timing.tcl && TIMING_MODE=shift $(OPENROAD) $(SCRIPTS)/report_timing.tcl; }
+$(eval $(call stage,timing,$(BUILD)/reports/4_2_dpl_timing_ss.rpt,$(SCRIPTS)/report_timing.tcl $(FLOW_INPUTS) $(SHIFT_SDC) $(BUILD)/4_2_dpl.odb,export TIMING_ODB=$(BUILD)/4_2_dpl.odb; $(TIMING_REPORT)))
 
 timing: $(BUILD)/reports/4_2_dpl_timing_ss.rpt
 
 # clock tree, routing and hand-off views
--include flow/route.mk
+include flow/route.mk
+include flow/finish.mk
 
 # checks
 bench:
@@ -73,6 +75,29 @@ ci:
 	signoff run signoff/penghu_agg.toml --early $(BUILD)/4_2_dpl.odb -j $(NUM_THREADS) --out $(BUILD)/signoff/early
 	$(MAKE) check-floorplan check-floorplan-selftest
 	$(MAKE) reset-x-sim scan-sim
+
+# full sign-off
+# Every result is rebuilt as far as its inputs changed, then the whole
+# signoff run and the project's own checks run, each to the end, and the
+# summary fails if any of them did. RECORD=--record appends the run's
+# figures to runs/signoff.csv.
+OWN_CHECKS = check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest \
+             reset-x-sim reset-x-sim-selftest timing-final
+SUMMARY    = $(BUILD)/summary
+RECORD    ?=
+
+signoff:
+	$(MAKE) gds views timing-final
+	@rm -rf $(SUMMARY) && mkdir -p $(SUMMARY)
+	@echo "signoff: running, log in $(SUMMARY)/signoff.log"
+	@signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(NUM_THREADS) --out $(BUILD)/signoff/full \
+	  $(RECORD) > $(SUMMARY)/signoff.log 2>&1; echo $$? > $(SUMMARY)/signoff.exit
+	@for check in $(OWN_CHECKS); do \
+	  echo "$$check: running, log in $(SUMMARY)/$$check.log"; \
+	  $(MAKE) --no-print-directory $$check > $(SUMMARY)/$$check.log 2>&1; echo $$? > $(SUMMARY)/$$check.status; \
+	done
+	@python3 scripts/summary.py $(BUILD)/signoff/full/report.json $(SUMMARY) > $(SUMMARY)/summary.txt; \
+	status=$$?; cat $(SUMMARY)/summary.txt; exit $$status
 
 # scan shift and four-state reset simulations
 SCAN_SIM = openroad -no_init -no_splash -threads $(NUM_THREADS) -python scripts/scan_shift_sim.py

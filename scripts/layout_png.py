@@ -18,13 +18,21 @@ HIDDEN = [
 DENSITY_GRID = 4.32
 
 
-def render(odb, png, width, threads):
+def render(odb, png, width, threads, routed):
     lines = [f"read_db {{{odb}}}", "set options {}"]
-    lines += [f"gui::set_heatmap Placement {axis} {DENSITY_GRID}" for axis in ("GridX", "GridY")]
-    lines.append("foreach layer [[ord::get_db_tech] getLayers] { if {[$layer getRoutingLevel] > 0} "
-                 '{ lappend options -display_option [list "Layers/[$layer getName]" false] } }')
-    lines += [f'lappend options -display_option {{"{control}" false}}' for control in HIDDEN]
-    lines.append('lappend options -display_option {"Heat Maps/Placement Density" true}')
+    if routed:
+        # signal wires on M4 to M7 only, since the supply mesh on M8 and M9 covers
+        # the block and the short wires below M4 blur at this scale
+        lines.append("foreach layer [[ord::get_db_tech] getLayers] { if {[$layer getRoutingLevel] > 7 || ([$layer getRoutingLevel] > 0 && [$layer getRoutingLevel] < 4)} "
+                     '{ lappend options -display_option [list "Layers/[$layer getName]" false] } }')
+        hidden = HIDDEN + ["Nets/Power", "Nets/Ground", "Instances/Physical/Fill cell"]
+    else:
+        lines += [f"gui::set_heatmap Placement {axis} {DENSITY_GRID}" for axis in ("GridX", "GridY")]
+        lines.append("foreach layer [[ord::get_db_tech] getLayers] { if {[$layer getRoutingLevel] > 0} "
+                     '{ lappend options -display_option [list "Layers/[$layer getName]" false] } }')
+        lines.append('lappend options -display_option {"Heat Maps/Placement Density" true}')
+        hidden = HIDDEN
+    lines += [f'lappend options -display_option {{"{control}" false}}' for control in hidden]
     lines.append(f"save_image -width {width} {{*}}$options {{{png}}}")
     with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
         script.write("\n".join(lines) + "\n")
@@ -40,8 +48,9 @@ def render(odb, png, width, threads):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="picture of a placed database")
+    parser = argparse.ArgumentParser(description="picture of a placed or routed database")
     parser.add_argument("odb")
+    parser.add_argument("--routed", action="store_true", help="draw the signal wires instead of the cell density")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=1000)
     args = parser.parse_args()
@@ -50,7 +59,7 @@ def main():
     threads = os.environ.get("NUM_THREADS", "4")
     width = args.width
     while True:
-        render(os.path.abspath(args.odb), os.path.abspath(args.png), width, threads)
+        render(os.path.abspath(args.odb), os.path.abspath(args.png), width, threads, args.routed)
         size = os.path.getsize(args.png)
         if size < MAX_BYTES or width < 300:
             break

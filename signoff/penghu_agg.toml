@@ -1,10 +1,14 @@
 include = "signoff/penghu_agg.limits.toml"
 design = "design.json"
+patience = 3
+
+[vars]
+build = "build/penghu_agg"
 
 [files]
-synth = "build/penghu_agg/1_synth.v"
-odb = "build/penghu_agg/final.odb"
-gds = "build/penghu_agg/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

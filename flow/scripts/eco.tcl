@@ -1,6 +1,7 @@
 set_thread_count $::env(NUM_THREADS)
 
-read_db $::env(BUILD)/final.odb
+read_db $::env(BUILD)/6_2_drt.odb
+source [file join [file dirname [info script]] extract.tcl]
 
 define_corners ss ff
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -20,32 +21,22 @@ set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
-# sign-off parasitics
-# Sign-off writes a slash inside a flat name as '|' and says so in the
-# header, so each file is read with its own divider. Without a sign-off
-# run the flow's own extraction stands in. They are read before and after
-# the constraints, as sign-off does.
-set spefs {}
-foreach corner {ss ff} {
-  set spef $::env(ECO_SPEF_DIR)/[string toupper $corner].spef
-  if {![file exists $spef]} {
-    utl::warn FLW 100 "no sign-off parasitics for $corner in $::env(ECO_SPEF_DIR), reading the flow's"
-    set spef $::env(BUILD)/final_$corner.spef
-  }
-  dict set spefs $corner $spef
-}
-proc read_parasitics {} {
-  global spefs
-  dict for {corner spef} $spefs {
-    sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-    read_spef -corner $corner $spef
-    sta::set_path_divider /
-  }
-}
-read_parasitics
+# routed parasitics
+# The flow SDC leaves scan_en free, so that shift paths get hold repair.
+read_parasitics $::env(BUILD)/6_2_drt
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-read_parasitics
+read_parasitics $::env(BUILD)/6_2_drt
+
+proc slack_summary {title} {
+  set ss [sta::find_scene ss]
+  set ff [sta::find_scene ff]
+  return [format "%-8s setup at SS %7.1f ps (tns %8.1f), hold at SS %7.1f ps, at FF %7.1f ps (tns %8.1f), %d slew misses" \
+    $title [expr {[sta::worst_slack_scene $ss max] * 1e12}] [expr {[sta::total_negative_slack_scene_cmd $ss max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $ss min] * 1e12}] [expr {[sta::worst_slack_scene $ff min] * 1e12}] \
+    [expr {[sta::total_negative_slack_scene_cmd $ff min] * 1e12}] [sta::max_slew_violation_count]]
+}
+set summary [list [slack_summary before]]
 
 # cells and nets as they stand
 proc net_pins {net} {
@@ -63,15 +54,149 @@ foreach net [$block getNets] {
   }
 }
 
-remove_fillers
 global_route -start_incremental
 
 # edits
 if {$::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 }
-repair_timing -setup -repair_tns 100
+# supply via stacks
+# pdngen sizes each via of the M5 to M8 stacks to the whole crossing, which
+# leaves M6 pads 1.5 um tall (the deck's M6.W.2 allows 0.64) and V7 cuts
+# with no M7 enclosure at their ends (V7.M7.EN.1 wants 11 nm on two
+# opposite sides). The arrays are cut down in place, so every pad only
+# shrinks and no signal wire needs to move.
+set m6_max_height 640
+foreach via [$block getVias] {
+  if {![$via hasParams]} {
+    continue
+  }
+  set params [$via getViaParams]
+  set cut [[$params getCutLayer] getName]
+  set rows [$params getNumCutRows]
+  set pitch [expr {[$params getYCutSize] + [$params getYCutSpacing]}]
+  if {$cut in {V5 V6}} {
+    set enclosure [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure])}]
+    set fit [expr {($m6_max_height - 2 * $enclosure + [$params getYCutSpacing]) / $pitch}]
+    if {$rows <= $fit} {
+      continue
+    }
+    $params setNumCutRows $fit
+  } elseif {$cut eq "V7" && [$params getYBottomEnclosure] < 11} {
+    $params setNumCutRows [expr {$rows - 1}]
+    $params setYBottomEnclosure 11
+  } else {
+    continue
+  }
+  $via setViaParams $params
+  lappend summary "supply via [$via getName]: $rows cut rows to [$params getNumCutRows]"
+}
+
+# long clock branches
+# A register clock pin over the slew limit sits at the end of a long branch
+# of its net. A buffer halfway along splits the wire in two.
+proc location {pin} {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set clock_buffers {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] <= $::env(CLOCK_SLEW_LIMIT)} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [location $driver] x0 y0
+  lassign [location $pin] x1 y1
+  set name clkbuf_eco_[llength $clock_buffers]
+  set buffer [insert_buffer -load_pins $pin -buffer_cell [lindex $::env(CTS_BUFFERS) end] \
+    -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] -buffer_name $name -net_name ${name}_net]
+  lappend clock_buffers [get_full_name $buffer]
+  lappend summary "clock pin [get_full_name $pin] at [format %.1f [get_property $pin slew_max]] ps slew: [get_full_name $buffer] halfway"
+}
+
+# late port registers
+# A register on a port path must lie within 5% of the period of the mean
+# arrival. The leaf buffer of one that is late by 80% of that is swapped to
+# SLVT, which keeps its place and its wires. The scan ports are left out,
+# since functional mode holds scan_en.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend inputs $port
+  }
+}
+set outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_* [get_full_name $port]]} {
+    lappend outputs $port
+  }
+}
+set port_clock_pins {}
+foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+                [get_fanin -to $outputs -startpoints_only -only_cells -flat]] {
+  lappend port_clock_pins {*}[get_pins -quiet -of_objects $cell -filter "is_register_clock"]
+}
+set mean [mean_clock_arrival clk ss]
+set bar [expr {0.8 * $::env(PORT_SKEW_SHARE) * [get_property [get_clocks clk] period]}]
+set swapped {}
+foreach pin [lsort -unique $port_clock_pins] {
+  set late [expr {[get_property $pin arrival_max_rise] - $mean}]
+  if {$late <= $bar} {
+    continue
+  }
+  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set master [get_property $leaf ref_name]
+  if {[regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL faster] && [lsearch $swapped [get_full_name $leaf]] < 0} {
+    replace_cell $leaf [lindex [get_lib_cells */$faster] 0]
+    lappend swapped [get_full_name $leaf]
+    lappend summary "port register [get_full_name $pin] [format %.1f $late] ps after the mean: [get_full_name $leaf] to $faster"
+  }
+}
+
+# port buffers
+# Scan stitching and buffer removal during repair leave some inputs driving
+# logic directly. Each of those gets a buffer at its pin, kept out of later
+# buffer removal.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  if {[$net getName] eq [get_name [get_ports clk]]} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getMTerm] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set name port_buffer_[llength $port_buffers]
+  set buffer [insert_buffer -net [get_nets [$net getName]] -buffer_cell $::env(BUFFER_CELL) \
+    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]] \
+    -buffer_name $name -net_name ${name}_net]
+  lappend port_buffers [get_full_name $buffer]
+}
+if {[llength $port_buffers]} {
+  set_dont_touch [get_cells $port_buffers]
+}
+lappend summary "[llength $clock_buffers] clock buffers added, [llength $swapped] clock buffers swapped, [llength $port_buffers] port buffers added: [join $port_buffers]"
+
+repair_design
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+lappend summary [slack_summary repaired]
 
 # Unchanged cells are locked, so that only new and resized cells move.
 set changed {}
@@ -129,14 +254,17 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
-# fill
-filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
 if {$markers > 0 || ![design_is_routed -verbose]} {
-  write_db $::env(BUILD)/eco_failed.odb
+  write_db $::env(BUILD)/6_3_eco_failed.odb
   utl::error FLW 102 "eco route left $markers violations, see $reports/eco_drc.rpt"
 }
 
-write_db $::env(BUILD)/eco.odb
+set stream [open $reports/6_3_eco.rpt w]
+puts $stream [join $summary "\n"]
+puts $stream "[llength $changed] cells new or changed, [dict size $touched] nets rerouted, $markers router violations"
+close $stream
+
+write_db $::env(BUILD)/6_3_eco.odb

@@ -1,6 +1,7 @@
 set_thread_count $::env(NUM_THREADS)
 
-read_db $::env(BUILD)/6_2_drt.odb
+read_db $::env(BUILD)/6_3_eco.odb
+source [file join [file dirname [info script]] extract.tcl]
 
 define_corners ss ff
 foreach lib $::env(SLOW_LIB_FILES) {
@@ -51,38 +52,16 @@ file copy -force $::env(FUNC_SDC) $::env(BUILD)/final.sdc
 file copy -force $::env(SHIFT_SDC) $::env(BUILD)/final_shift.sdc
 
 # parasitics
-# The extraction rules and the technology LEF hold no via resistance, so
-# the cuts take the kit's values from its RC settings (kohm there, ohm here).
-set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
-while {[gets $stream line] >= 0} {
-  if {[regexp {set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohm]} {
-    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohm * 1000.0}]
-  }
-}
-close $stream
-
-# ASAP7 has one set of extraction rules, so both corners take the same
-# parasitics, each in a file of its own.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach corner {ss ff} {
-  write_spef $::env(BUILD)/final_$corner.spef
-}
-file delete -force $::env(DESIGN_NAME).totCap
+extract_corners $::env(BUILD)/final
 
 # sign-off timing
 # The parasitics go in ahead of the constraints, whose port budgets take the
 # register nearest the mean clock arrival, and again after them, since a
 # load set later is not seen until the parasitics are read again.
-proc read_parasitics {} {
-  foreach corner {ss ff} {
-    read_spef -corner $corner $::env(BUILD)/final_$corner.spef
-  }
-}
-read_parasitics
+read_parasitics $::env(BUILD)/final
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-read_parasitics
+read_parasitics $::env(BUILD)/final
 
 set ss [sta::find_scene ss]
 set ff [sta::find_scene ff]

@@ -18,16 +18,35 @@ foreach lib $::env(FAST_LIB_FILES) {
   read_liberty -corner ff $lib
 }
 
-# parasitics
-source $::env(PLATFORM_DIR)/setRC.tcl
-read_sdc $::env(FUNC_SDC)
-estimate_parasitics -placement
+# constraints and parasitics
+# One mode a session, since the port budgets of the second SDC would be
+# taken against the first one's propagated clock. A routed database is
+# timed on its extracted parasitics, read before and after the constraints.
+set mode $::env(TIMING_MODE)
+set sdc [dict get [list func $::env(FUNC_SDC) shift $::env(SHIFT_SDC)] $mode]
+if {[info exists ::env(TIMING_SPEF)]} {
+  set parasitics "extracted parasitics"
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(TIMING_SPEF)_$corner.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(TIMING_SPEF)_$corner.spef
+  }
+} else {
+  set parasitics "placement parasitics"
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_sdc $sdc
+  estimate_parasitics -placement
+}
+set tag [expr {$mode eq "func" ? "" : "_$mode"}]
 
-# functional timing by corner
+# timing by corner
 foreach corner {ss ff} {
   set scene [sta::find_scene $corner]
-  set file [open ${stem}_timing_$corner.rpt w]
-  puts $file "[file tail $odb], mode func, corner $corner, placement parasitics"
+  set file [open ${stem}_timing${tag}_$corner.rpt w]
+  puts $file "[file tail $odb], mode $mode, corner $corner, $parasitics"
   foreach side {max min} check {setup hold} {
     set worst [sta::worst_slack_scene $scene $side]
     set wns [sta::format_time [expr {min(0.0, $worst)}] 1]
@@ -40,9 +59,9 @@ foreach corner {ss ff} {
   puts $file ""
   close $file
   report_checks -path_delay max -corner $corner -group_path_count 5 -fields {fanout cap slew} \
-    -digits 1 >> ${stem}_timing_$corner.rpt
+    -digits 1 >> ${stem}_timing${tag}_$corner.rpt
   report_checks -path_delay min -corner $corner -group_path_count 5 -fields {fanout cap slew} \
-    -digits 1 >> ${stem}_timing_$corner.rpt
+    -digits 1 >> ${stem}_timing${tag}_$corner.rpt
 }
 
 # enable paths
@@ -109,24 +128,16 @@ proc report_endpoints {file title pins corner side} {
   }
 }
 
-# shift constraints are read over the functional ones in the same session,
-# which OpenSTA allows while the clock is still ideal.
-set file [open ${stem}_enable_paths.rpt w]
-puts $file "[file tail $odb], placement parasitics"
+set file [open ${stem}_enable_paths_$mode.rpt w]
+puts $file "[file tail $odb], mode $mode ($sdc), $parasitics"
 puts $file "clock gates [llength $gates], enable pins [llength $enable_pins], gated register inputs [llength $gated_pins]"
-foreach mode {func shift} sdc [list $::env(FUNC_SDC) $::env(SHIFT_SDC)] {
-  if {$mode ne "func"} {
-    read_sdc $sdc
-  }
-  puts $file "\nmode $mode ($sdc)"
-  if {$mode eq "shift"} {
-    puts $file "OpenSTA passes no clock edge through a gate whose SE is held high, so registers behind gates are untimed here"
-  }
-  foreach corner {ss ff} {
-    foreach side {max min} {
-      report_endpoints $file "clock-gate enables" $enable_pins $corner $side
-      report_endpoints $file "registers behind clock gates" $gated_pins $corner $side
-    }
+if {$mode eq "shift"} {
+  puts $file "OpenSTA passes no clock edge through a gate whose SE is held high, so registers behind gates are untimed here"
+}
+foreach corner {ss ff} {
+  foreach side {max min} {
+    report_endpoints $file "clock-gate enables" $enable_pins $corner $side
+    report_endpoints $file "registers behind clock gates" $gated_pins $corner $side
   }
 }
 close $file

@@ -1,7 +1,7 @@
 set_thread_count $::env(NUM_THREADS)
 
-# One corner a session: with several loaded, the timing model of the fast
-# corner takes the slow corner's clock-to-output.
+# One corner a session, because with several loaded the timing model of the
+# fast corner takes the slow corner's clock-to-output.
 set corner $::env(VIEW_CORNER)
 set libraries [dict get [list ss $::env(SLOW_LIB_FILES) ff $::env(FAST_LIB_FILES)] $corner]
 

@@ -1,0 +1,50 @@
+# finish
+# Fill is plain filler only, because decap placed after routing can break
+# spacing to the wires.
+export FILL_CELLS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export RCX_RULES  = $(PLATFORM_DIR)/rcx_patterns.rules
+export LAYER_MAP  = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# The fakeram macros ship without layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = $(MACRO_NAME)
+PYTHON_EXE ?= python3
+
+# engineering change
+# ECO_EDITS can name a Tcl file of netlist edits. Left empty, the round only
+# repairs slew and timing on the routed parasitics.
+export ECO_EDITS ?=
+export ECO_SETUP_MARGIN = 5
+
+FINISH_INPUTS = flow/finish.mk flow/route.mk flow/config.mk flow/floorplan.cfg $(SDC_FILE) $(FUNC_SDC) $(SHIFT_SDC)
+
+.PHONY: eco finish gds views timing-final
+
+eco: $(BUILD)/6_3_eco.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+views: $(BUILD)/$(DESIGN_NAME).lef $(BUILD)/$(DESIGN_NAME)_ss.lib $(BUILD)/$(DESIGN_NAME)_ff.lib
+timing-final: $(BUILD)/reports/final_timing_ss.rpt
+
+# routed parasitics and engineering change
+$(eval $(call stage,extract_routed,$(BUILD)/6_2_drt_ss.spef,$(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS) $(BUILD)/6_2_drt.odb,$(OPENROAD) $(SCRIPTS)/extract_routed.tcl))
+
+$(BUILD)/6_2_drt_ff.spef: $(BUILD)/6_2_drt_ss.spef
+
+$(eval $(call stage,eco,$(BUILD)/6_3_eco.odb,$(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS) $(ECO_EDITS) $(BUILD)/6_2_drt.odb $(BUILD)/6_2_drt_ss.spef $(BUILD)/6_2_drt_ff.spef,$(OPENROAD) $(SCRIPTS)/eco.tcl))
+
+# fill, netlist, parasitics and constraints
+$(eval $(call stage,finish,$(BUILD)/final.odb,$(SCRIPTS)/finish.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS) $(BUILD)/6_3_eco.odb,$(OPENROAD) $(SCRIPTS)/finish.tcl))
+
+$(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final_ss.spef $(BUILD)/final_ff.spef: $(BUILD)/final.odb
+
+# stream out
+$(eval $(call stage,gds,$(BUILD)/final.gds,$(SCRIPTS)/gds.py $(FINISH_INPUTS) $(BUILD)/final.def,$(PYTHON_EXE) $(SCRIPTS)/gds.py))
+
+# abstract and timing views, one corner a session
+$(eval $(call stage,views_ss,$(BUILD)/$(DESIGN_NAME)_ss.lib,$(SCRIPTS)/views.tcl $(FINISH_INPUTS) $(BUILD)/final.odb,VIEW_CORNER=ss $(OPENROAD) $(SCRIPTS)/views.tcl))
+$(eval $(call stage,views_ff,$(BUILD)/$(DESIGN_NAME)_ff.lib,$(SCRIPTS)/views.tcl $(FINISH_INPUTS) $(BUILD)/final.odb,VIEW_CORNER=ff $(OPENROAD) $(SCRIPTS)/views.tcl))
+
+$(BUILD)/$(DESIGN_NAME).lef: $(BUILD)/$(DESIGN_NAME)_ss.lib
+
+# routed timing and enable paths by mode
+$(eval $(call stage,timing_final,$(BUILD)/reports/final_timing_ss.rpt,$(SCRIPTS)/report_timing.tcl $(FINISH_INPUTS) $(BUILD)/final.odb $(BUILD)/final_ss.spef,export TIMING_ODB=$(BUILD)/final.odb TIMING_SPEF=$(BUILD)/final; $(TIMING_REPORT)))
