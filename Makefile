@@ -26,11 +26,11 @@ all: place
 # $(call stage,NAME,CHECKPOINT,INPUTS,COMMAND). the stamp holds the sha256 of
 # the inputs and is rewritten only when that changes, so a stage runs again
 # when an input's content changed, not its date. command-line settings other
-# than BUILD and NUM_THREADS count as inputs.
+# than BUILD, NUM_THREADS and RECORD count as inputs.
 define stage
 $(BUILD)/stamps/$(1).sha256: $(3) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(3); echo '$(filter-out BUILD=% NUM_THREADS=%,$(MAKEOVERRIDES))'; } | sha256sum | cut -d' ' -f1 > $$@.new
+	@{ sha256sum $(3); echo '$(filter-out BUILD=% NUM_THREADS=% RECORD=%,$(MAKEOVERRIDES))'; } | sha256sum | cut -d' ' -f1 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(2): $(BUILD)/stamps/$(1).sha256
@@ -82,7 +82,7 @@ ci:
 # summary fails if any of them did. RECORD=--record appends the run's
 # figures to runs/signoff.csv.
 OWN_CHECKS = check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest \
-             reset-x-sim reset-x-sim-selftest timing-final
+             reset-x-sim reset-x-sim-selftest timing-final timing-final-selftest
 SUMMARY    = $(BUILD)/summary
 RECORD    ?=
 

@@ -298,32 +298,50 @@ The core area is the macro area plus the cell area at the floorplan stage,
 divided by 0.56. The cell area is the synthesized area, plus 0.073 um2 for each
 flop swapped from ``DFFHQNx1`` to ``SDFHx1``, plus the taps. The outline script
 (``scripts/outline.py``) reads the synthesis report and prints the core width
-and height at 1.4:1, and checks that the macro row fits the width. The outline
-is frozen at RTL freeze.
+and height at 1.4:1, and checks that the macro row fits the width.
 
 ===============================  ==================
 Item                             Value
 ===============================  ==================
-Macros                           14,045 um2
-Synthesized cells                8,258 um2
-Scan swap (11,356 flops)         829 um2
-Core                             240.84 x 172.80 um
+Macros (10)                      14,045 um2
+Synthesized cells                8,259 um2
+Scan swap (11,356 flops)         828 um2
+Taps and end caps, estimated     101 um2
+Sum                              23,233 um2
+Core at 56%, from the script     240.08 x 172.80 um
+Core as drawn                    240.84 x 172.80 um
 Core area                        41,617 um2
 Die, 2.16 um margin              245.16 x 177.12 um
+Die area                         43,422 um2
 Utilization at floorplan         55.82%
+Core aspect ratio                1.394
 ===============================  ==================
 
-The core height is a multiple of 2.16 um (eight rows), and the die margin is
-one such step, so the row pitch and the M4 track grid line up at the core
-top.
+The core was drawn 14 sites (0.76 um) wider than the script gives, and the
+outline is kept at that size, so the utilization at the floorplan stage is
+55.82% rather than 56.00%. The core height is a multiple of 2.16 um (eight
+rows), and the die margin is one such step, so the row pitch and the M4 track
+grid line up at the core top.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen, and with it the outline in the table above (core 240.84 x
+172.80 um, die 245.16 x 177.12 um). The frozen RTL is that of commit
+``c57270c``, from which every run from 01 on was made. An
+RTL change after the freeze needs a reason from a report, a row of the design
+review or a failing test, and takes the whole flow again from synthesis.
 
 Power grid
 ~~~~~~~~~~
 
 Cell rails run on M1 and M2. A mesh on M8 (horizontal) and M9 (vertical) covers
 the block and is joined to the rails by via stacks, which also reach the
-macros' M4 supply pins through straps over the macros. The block is fed over
-its M9 pins. Static drop must stay within 3% per rail at TT, with the
+macros' M4 supply pins through straps over the macros. Each stack from an M5
+strap to the M8 mesh has eight cuts at V5 and V6 and M6 pads 0.6 um tall,
+because an M6 shape may be at most 0.64 um tall. The grid generator draws the
+stacks across the whole crossing, and the ECO stage trims them. The block is
+fed over its M9 pins. Static drop must stay within 3% per rail at TT, with the
 workload's power and an estimated 3 mW for each SRAM.
 
 Signals route on M1 to M7. M8 and M9 carry only the supply.

@@ -14,10 +14,11 @@ PYTHON_EXE ?= python3
 # repairs slew and timing on the routed parasitics.
 export ECO_EDITS ?=
 export ECO_SETUP_MARGIN = 5
+export ECO_SLEW_MARGIN  = 20
 
 FINISH_INPUTS = flow/finish.mk flow/route.mk flow/config.mk flow/floorplan.cfg $(SDC_FILE) $(FUNC_SDC) $(SHIFT_SDC)
 
-.PHONY: eco finish gds views timing-final
+.PHONY: eco finish gds views timing-final timing-final-selftest
 
 eco: $(BUILD)/6_3_eco.odb
 finish: $(BUILD)/final.odb
@@ -48,3 +49,18 @@ $(BUILD)/$(DESIGN_NAME).lef: $(BUILD)/$(DESIGN_NAME)_ss.lib
 
 # routed timing and enable paths by mode
 $(eval $(call stage,timing_final,$(BUILD)/reports/final_timing_ss.rpt,$(SCRIPTS)/report_timing.tcl $(FINISH_INPUTS) $(BUILD)/final.odb $(BUILD)/final_ss.spef,export TIMING_ODB=$(BUILD)/final.odb TIMING_SPEF=$(BUILD)/final; $(TIMING_REPORT)))
+
+# The self-test times the routed database against a 400 ps clock, on which
+# the enable paths must fail.
+timing-final-selftest: $(BUILD)/final.odb $(BUILD)/final_ss.spef
+	@mkdir -p $(BUILD)/timing_selftest/reports
+	@sed 's/-period 1000 /-period 400 /' $(FUNC_SDC) > $(BUILD)/timing_selftest/func_400.sdc
+	@grep -q -- "-period 400 " $(BUILD)/timing_selftest/func_400.sdc || { echo "selftest: cannot shorten the period"; exit 1; }
+	@TIMING_MODE=func TIMING_ODB=$(BUILD)/final.odb TIMING_SPEF=$(BUILD)/final FUNC_SDC=$(BUILD)/timing_selftest/func_400.sdc \
+	  BUILD=$(BUILD)/timing_selftest $(OPENROAD) $(SCRIPTS)/report_timing.tcl > $(BUILD)/timing_selftest/run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "FLW-0041" $(BUILD)/timing_selftest/run.log; then \
+	  echo "selftest: the short clock was not caught (exit $$status)"; exit 1; \
+	fi; \
+	grep "FLW-0041" $(BUILD)/timing_selftest/run.log | cut -c1-200
+	@echo "selftest: enable paths at 400 ps were caught"

@@ -92,6 +92,40 @@ foreach via [$block getVias] {
   lappend summary "supply via [$via getName]: $rows cut rows to [$params getNumCutRows]"
 }
 
+# pdngen also joins the stacked pads with an M6 patch as tall as the
+# crossing. Each is cut to the height of the new pads, about its centre.
+set m6 [[ord::get_db_tech] findLayer M6]
+set pad_height 0
+foreach via [$block getVias] {
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $m6} {
+      set pad_height [expr {max($pad_height, [$box getDY])}]
+    }
+  }
+}
+set patches {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m6 && [$box getDY] > $m6_max_height} {
+        lappend patches [list $swire $box]
+      }
+    }
+  }
+}
+foreach patch $patches {
+  lassign $patch swire box
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  set corners [list [$box xMin] [expr {$middle - $pad_height / 2}] [$box xMax] [expr {$middle + $pad_height / 2}]]
+  set type [$box getWireShapeType]
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire $m6 {*}$corners $type
+}
+lappend summary "[llength $patches] M6 patches cut to [ord::dbu_to_microns $pad_height] um"
+
 # long clock branches
 # A register clock pin over the slew limit sits at the end of a long branch
 # of its net. A buffer halfway along splits the wire in two.
@@ -102,6 +136,9 @@ proc location {pin} {
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# The buffer is SLVT, since a register on a port path must stay within 5%
+# of the period of the mean arrival and the buffer's delay counts there.
+set clock_buffer [regsub {_ASAP7_75t_[LR]$} [lindex $::env(CTS_BUFFERS) end] _ASAP7_75t_SL]
 set clock_buffers {}
 foreach pin [all_registers -clock_pins] {
   if {[get_property $pin slew_max] <= $::env(CLOCK_SLEW_LIMIT)} {
@@ -111,13 +148,14 @@ foreach pin [all_registers -clock_pins] {
   if {$driver eq ""} {
     continue
   }
+  set slew [get_property $pin slew_max]
   lassign [location $driver] x0 y0
   lassign [location $pin] x1 y1
   set name clkbuf_eco_[llength $clock_buffers]
-  set buffer [insert_buffer -load_pins $pin -buffer_cell [lindex $::env(CTS_BUFFERS) end] \
+  set buffer [insert_buffer -load_pins $pin -buffer_cell $clock_buffer \
     -location [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] -buffer_name $name -net_name ${name}_net]
   lappend clock_buffers [get_full_name $buffer]
-  lappend summary "clock pin [get_full_name $pin] at [format %.1f [get_property $pin slew_max]] ps slew: [get_full_name $buffer] halfway"
+  lappend summary "clock pin [get_full_name $pin] at [format %.1f $slew] ps slew: [get_full_name $buffer] halfway"
 }
 
 # late port registers
@@ -159,10 +197,16 @@ foreach pin [lsort -unique $port_clock_pins] {
   }
 }
 
+# The slew margin covers the nets that the router lengthens after repair.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
 # port buffers
 # Scan stitching and buffer removal during repair leave some inputs driving
-# logic directly. Each of those gets a buffer at its pin, kept out of later
-# buffer removal.
+# logic directly. Each of those gets a buffer at its pin, after the hold
+# repair, which fails to insert at a port that drives a new buffer
+# (RSZ-3009). The buffer only adds delay to a hold path.
 set port_buffers {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -188,14 +232,38 @@ foreach bterm [$block getBTerms] {
     -buffer_name $name -net_name ${name}_net]
   lappend port_buffers [get_full_name $buffer]
 }
-if {[llength $port_buffers]} {
-  set_dont_touch [get_cells $port_buffers]
+
+# An output driven by a cell other than a buffer or an inverter, which the
+# slew repair can leave behind when it splits a net's loads, gets a buffer
+# of its own in front of the pin.
+set buffer_master [[ord::get_db] findMaster $::env(BUFFER_CELL)]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set name port_buffer_[llength $port_buffers]
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set port_net [odb::dbNet_create $block ${name}_net]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xCenter] [$box yCenter]
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers $name
 }
 lappend summary "[llength $clock_buffers] clock buffers added, [llength $swapped] clock buffers swapped, [llength $port_buffers] port buffers added: [join $port_buffers]"
-
-repair_design
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 lappend summary [slack_summary repaired]
 
 # Unchanged cells are locked, so that only new and resized cells move.

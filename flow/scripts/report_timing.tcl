@@ -126,6 +126,7 @@ proc report_endpoints {file title pins corner side} {
   foreach row $rows {
     puts $file [format "  %10s  %s" [sta::format_time [lindex $row 1] 1] [lindex $row 0]]
   }
+  return [list $failing [tcl::mathop::+ 0 {*}[dict values $untimed]]]
 }
 
 set file [open ${stem}_enable_paths_$mode.rpt w]
@@ -134,10 +135,28 @@ puts $file "clock gates [llength $gates], enable pins [llength $enable_pins], ga
 if {$mode eq "shift"} {
   puts $file "OpenSTA passes no clock edge through a gate whose SE is held high, so registers behind gates are untimed here"
 }
+set misses {}
 foreach corner {ss ff} {
   foreach side {max min} {
-    report_endpoints $file "clock-gate enables" $enable_pins $corner $side
-    report_endpoints $file "registers behind clock gates" $gated_pins $corner $side
+    lassign [report_endpoints $file "clock-gate enables" $enable_pins $corner $side] failing untimed
+    if {$failing || $untimed} {
+      lappend misses "clock-gate enables $corner $side: $failing failing, $untimed untimed"
+    }
+    lassign [report_endpoints $file "registers behind clock gates" $gated_pins $corner $side] failing untimed
+    if {$failing} {
+      lappend misses "registers behind clock gates $corner $side: $failing failing"
+    }
   }
 }
 close $file
+
+# verdict
+# A routed database must have every clock-gate enable timed and every
+# enable path met. The scan enables of gated registers stay untimed, since
+# both modes hold scan_en.
+if {[info exists ::env(TIMING_SPEF)] && [llength $misses]} {
+  utl::error FLW 41 "enable paths in mode $mode: [join $misses {; }]"
+}
+if {[info exists ::env(TIMING_SPEF)]} {
+  utl::info FLW 42 "enable paths in mode $mode: every clock-gate enable timed, every path met"
+}

@@ -8,32 +8,42 @@ two's complement, and sends the scaled INT8 sums east on a 256-bit stream. It
 holds ten 256 x 128 SRAMs (four for the window, six for the merge) and is
 hardened flat on ASAP7 at 1.0 GHz.
 
-![placed layout](runs/05_placement.png)
+![final layout, cell density under the macro row](runs/07_final.png)
 
-The tile is **not signed off**. The RTL, testbench, constraints and flow
-through global routing are in place. Detailed routing, the GDS, the hand-off
-views and the whole sign-off run are still open, and the RTL is not frozen.
+The tile is **not signed off**. The RTL is frozen and the layout is routed,
+with a GDS, the final netlist, SPEF, LEF and Liberty views. The last whole
+`signoff run` (run 07) passed 25 checks and failed three, on markers of one
+DRC rule, one port register 0.1 ps over its skew limit, one pin over the slew
+limit and one output port without a buffer. Each stands in `signoff/pending`
+with its cause. Run 08, with the fixes in the ECO stage, was in progress when
+this was written.
 
 ## Targets and results
 
-Figures come from the RTL of commit `c57270c`, unchanged since, and the runs
-named beside them (`runs/`). The bench figures are from `signoff run --only
-lock,design,bench,coverage,mutants` on commit `550cb25`.
+Figures come from the frozen RTL (commit `c57270c`) and the runs named beside
+them (`runs/`). Those of run 07 are from its whole `signoff run`, with
+parasitics extracted from the routed layout. Every path through an SRAM, and
+the power and drop figures, rest on the SRAMs' typical-only model and are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +40.4 ps after placement, +5.6 ps after the clock tree, +1.0 ps after global route (estimated parasitics) | 05 |
-| SRAM clock lead | at least 40 ps at FF | 50 to 65 ps | 05 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +5.5 ps (SS); +226.5 ps at TT, +300.4 ps at FF | 07 |
+| Hold | 8 ps uncertainty, SS and FF, both modes | +0.3 ps (FF), +9.2 ps (SS); the same in shift mode | 07 |
+| SRAM clock lead | at least 40 ps at FF | 50 to 65 ps after the clock tree | 05 |
+| Clock pin slew | at most 60 ps at TT | 33.6 ps, worst register clock pin | 07 |
+| Port register skew | within 5% of the period of the mean arrival | 50.1 ps at SS on the `out_ready` capture flop, over the 50 ps limit (pending) | 07 |
 | Global-route overflow | none | none | 05 |
-| Hold at FF | 8 ps uncertainty | +9.7 ps after the clock tree; -36.1 ps on one scan path after global route | 05 |
-| Sustained rate | at least 28 MACs per cycle | 31.27 MACs per cycle (`+test=workload`) | bench |
-| Size | about 50,000 cells | 61,529 cells, 8,258 um2, 11,356 flops | 01 |
+| DRC, LVS, antennas | no class of error beyond a stock block's | 598 markers of M6.W.2 (pending), LVS passes, antennas not judged (no kit rules) | 07 |
+| Static IR drop | at most 3% per rail | 0.42% (estimate) | 07 |
+| Power | reported | 83.1 mW on the workload, 59.2 mW of it in the SRAMs (estimate) | 07 |
+| Sustained rate | at least 28 MACs per cycle | 31.27 MACs per cycle (`+test=workload`), 30.62 at D = 64 | 07 |
+| Size | about 50,000 cells | 61,546 cells after synthesis, 11,356 flops | 07 |
 | Starting utilization | 56% | 55.82% | 02, 05 |
 | Core aspect ratio | about 1.4:1 | 1.394 (240.84 x 172.80 um core) | 02, 05 |
 | SLVT share | at most 28% of cells | 23.0% at synthesis, 17.1% after placement | 01, 05 |
-| Static IR drop | at most 3% per rail | not measured by sign-off; 1.5% (VDD) and 1.6% (VSS) estimated on an earlier placement with 20% activity, an estimate resting on the SRAMs' typical-only power | 02 |
-| Coverage | 90% of lines and branches | passes | bench |
-| Mutants | 26 of 30 and 14 of 20 caught | passes; 1 survivor, listed below | bench |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | 07 |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100%; 1 survivor, listed below | 07 |
 
 ## Testbench runs
 
@@ -84,11 +94,24 @@ and a stage runs again only when the content of one of its inputs changed.
 | `make synth` | `build/penghu_agg/1_synth.v`, cells per unit in `reports/` |
 | `make floorplan` | floorplan, macro row, pins, taps, scan swap |
 | `make pdn` | power grid |
-| `make place` | global placement with scan stitching, repair, detailed placement, timing reports |
+| `make place` | global placement with scan stitching, repair, detailed placement, timing reports by mode |
+| `make cts` | register tree, SRAM branch, port registers, repair after the tree |
+| `make route` | global route with repair, detailed route (`6_2_drt.odb`) |
+| `make eco` | extraction of the routed database and the scripted ECO (`6_3_eco.odb`) |
+| `make finish` | fill, `final.odb`, `final.def`, `final.v`, `final_ss.spef`, `final_ff.spef`, `final.sdc` |
+| `make gds` | `final.gds`, streamed by KLayout with the kit's cell layouts |
+| `make views` | `penghu_agg.lef`, `penghu_agg_ss.lib`, `penghu_agg_ff.lib`, one corner a session |
+| `make timing-final` | routed timing by mode and corner, and the enable-path report, which fails on any miss |
+| `make signoff` | everything above as far as its inputs changed, the whole `signoff run`, the own checks and a summary |
 | `make check-floorplan` | floorplan and scan targets held against the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make scan-sim` | shift simulation through all 16 chains of the placed netlist |
 | `make reset-x-sim` | four-state Icarus simulation: no control output unknown after reset |
+
+Each own check has a `-selftest` target that spoils its input and passes
+only when the check fails on it. `make signoff RECORD=--record` also writes
+the run's figures to `runs/signoff.csv`. The detailed route takes about two
+hours on 8 threads (`NUM_THREADS`, 4 by default) and 28 GB.
 
 ## Test
 
@@ -102,20 +125,26 @@ unconstrained endpoint, an illegal macro or an unconnected supply),
 `signoff run --early` on the placed database, the floorplan check with its
 self-test, the four-state reset simulation and the scan shift simulation.
 
+The whole sign-off, `make signoff`, needs the routed layout and is not part
+of CI. From a clean checkout it takes about five hours on 10 threads, most of
+it in the two detailed routes (the flow's and the ECO's).
+
+## RTL freeze
+
+The RTL is frozen at commit `c57270c`, from which every run from 01 on was
+made, and so is the outline: core 240.84 x 172.80 um (41,617 um2), die
+245.16 x 177.12 um (43,422 um2), derived in `doc/specification.rst` (Outline)
+from 8,259 um2 of synthesized cells, 828 um2 of scan swap, 101 um2 of taps and
+14,045 um2 of macros at 56%. An RTL change after the freeze needs a reason
+from a report, a design-review row or a failing test.
+
 ## Open items
 
-* Detailed routing has not completed. The first attempt stopped on pin access
-  for the west and east pins (run 04); with the pins drawn along their layer,
-  pin access completes (run 05). Fill, the GDS, the final netlist, the SPEF,
-  the LEF and the Liberty views follow the detailed route.
-* No whole `signoff run` has been made, so `signoff/pending` is not written
-  yet. Only the function checks, the early run and the project's own checks
-  have been run.
-* One register clock pin (the `out_ready` capture flop) has a slew of 169 ps
-  against the 60 ps limit at TT after the clock tree (run 05).
-* Setup margin at SS is +1.0 ps at global route, and one scan path misses hold
-  at FF by 36 ps (run 05); routing will need an ECO round.
-* Static IR drop has only the estimate of run 02.
+* The misses of run 07 in `signoff/pending`: M6 patches of the supply via
+  stacks (M6.W.2), the `out_ready` capture flop 0.1 ps over the port skew
+  limit, one scan input 7.5% over the slew limit and `scan_out[5]` without a
+  buffer. The ECO stage as committed has the fixes; its run 08 had not
+  finished.
 * One mutant survives: the clock of one output-queue gate inverted. It moves
   that entry's load to the falling edge of the same cycle, with the same data,
   and the readout credits never write an entry that is being read, so no
@@ -123,9 +152,18 @@ self-test, the four-state reset simulation and the scan shift simulation.
 * `scan_en` is held by case analysis in both sign-off modes, so the path from
   `scan_en` to every scan-enable pin is timed only by the flow's SDC, with the
   shift budget over ten cycles. No capture mode is signed off.
-* The design has 61,529 cells against the planned 50,000 (run 01); the locked
-  `cells` limit of 100,000 is not near.
-* The RTL and the outline (240.84 x 172.80 um core) are not frozen yet.
+* The DRC deck of `signoff` ran on 90 of the die's 450 windows, so rules may
+  be broken in windows that it did not draw.
+* The ECO stage's detailed route works through the whole die in its first
+  two iterations, so each round takes about an hour on 10 threads however
+  few nets changed. Its port-register rule reads lateness on the late
+  arrival, about 20 ps above sign-off's measure, and swaps more leaf buffers
+  to SLVT than needed.
+* The supply via stacks are trimmed by the ECO stage on the routed database.
+  The power-grid script itself still draws them too large (run 06).
+* The design has 61,546 cells against the planned 50,000 (run 01). The
+  locked `cells` limit is 100,000, although its comment and the requirements
+  give about 50,000; the size check passes under either.
 * The kit's `fakeram_256x128` Liberty gives 1,375.9 um2 of area against
   1,404.5 um2 in its LEF, and its SS and FF RVT `SIMPLE` libraries disagree on
   some XOR, XNOR and half-adder arcs (STA-1111 warnings).
