@@ -87,7 +87,7 @@ SUMMARY    = $(BUILD)/summary
 RECORD    ?=
 
 signoff:
-	$(MAKE) gds views timing-final
+	$(MAKE) gds views
 	@rm -rf $(SUMMARY) && mkdir -p $(SUMMARY)
 	@echo "signoff: running, log in $(SUMMARY)/signoff.log"
 	@signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(NUM_THREADS) --out $(BUILD)/signoff/full \

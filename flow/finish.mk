@@ -14,7 +14,7 @@ PYTHON_EXE ?= python3
 # repairs slew and timing on the routed parasitics.
 export ECO_EDITS ?=
 export ECO_SETUP_MARGIN = 5
-export ECO_SLEW_MARGIN  = 20
+export ECO_SLEW_MARGIN  = 10
 
 FINISH_INPUTS = flow/finish.mk flow/route.mk flow/config.mk flow/floorplan.cfg $(SDC_FILE) $(FUNC_SDC) $(SHIFT_SDC)
 

@@ -100,4 +100,4 @@ Cell area                              10,050 um2    10,069 um2
 Run 08 adds three things to the ECO stage: the M6 patches are cut to the
 0.6 um of the new pads, the halfway clock buffer is SLVT, and an output
 driven by anything but a buffer or an inverter gets a buffer at its pin.
-The slew repair works to 80% of the limit (``ECO_SLEW_MARGIN``).
+The slew repair works to 90% of the limit (``ECO_SLEW_MARGIN``).

@@ -15,8 +15,9 @@ Run    Change                         Stage reached     WNS, ps     TNS, ps     
 05     Pins along their layers        placement         +40.4       0           -8.7 (FF)    n/a         n/a    23,549
 05                                    clock tree        +5.6        0           +9.7 (FF)    n/a         n/a    24,163
 05                                    global route      +1.0        0           -36.1 (FF)   0           n/a    24,193
-06     Detailed route, sign-off       routed, signed    -17.2       -44.0       -3.4 (SS)    0           788    24,095
-07     ECO on the routed database   routed, signed    +5.5        0           +0.3 (FF)    0           598    24,113
+06     Detailed route, sign-off       sign-off run      -17.2       -44.0       -3.4 (SS)    0           788    24,095
+07     ECO on the routed database     sign-off run      +5.5        0           +0.3 (FF)    0           598    24,113
+08     ECO with supply patches        sign-off run      +4.0        0           -0.25 (FF)   0           0      24,116
 =====  =============================  ================  ==========  ==========  ===========  ==========  =====  ============
 
 WNS and TNS are setup at SS; hold is at FF, with ideal clocks before the

@@ -8,42 +8,40 @@ two's complement, and sends the scaled INT8 sums east on a 256-bit stream. It
 holds ten 256 x 128 SRAMs (four for the window, six for the merge) and is
 hardened flat on ASAP7 at 1.0 GHz.
 
-![final layout, cell density under the macro row](runs/07_final.png)
+![final layout, cell density under the macro row](runs/08_final.png)
 
 The tile is **not signed off**. The RTL is frozen and the layout is routed,
 with a GDS, the final netlist, SPEF, LEF and Liberty views. The last whole
-`signoff run` (run 07) passed 25 checks and failed three, on markers of one
-DRC rule, one port register 0.1 ps over its skew limit, one pin over the slew
-limit and one output port without a buffer. Each stands in `signoff/pending`
-with its cause. Run 08, with the fixes in the ECO stage, was in progress when
-this was written.
+`signoff run` (run 08) passed every check but one: hold at FF misses by
+0.25 ps on one scan hop inside the merge capture register, in both modes.
+That miss stands in `signoff/pending`, so the verdict is `SIGNOFF OPEN`.
 
 ## Targets and results
 
 Figures come from the frozen RTL (commit `c57270c`) and the runs named beside
-them (`runs/`). Those of run 07 are from its whole `signoff run`, with
+them (`runs/`). Those of run 08 are from its whole `signoff run`, with
 parasitics extracted from the routed layout. Every path through an SRAM, and
 the power and drop figures, rest on the SRAMs' typical-only model and are
 estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +5.5 ps (SS); +226.5 ps at TT, +300.4 ps at FF | 07 |
-| Hold | 8 ps uncertainty, SS and FF, both modes | +0.3 ps (FF), +9.2 ps (SS); the same in shift mode | 07 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +4.0 ps at SS; +220.7 ps at TT, +299.4 ps at FF | 08 |
+| Hold | 8 ps uncertainty, every corner, both modes | +8.8 ps at SS, +15.7 ps at TT, -0.25 ps at FF on one scan hop (pending) | 08 |
 | SRAM clock lead | at least 40 ps at FF | 50 to 65 ps after the clock tree | 05 |
-| Clock pin slew | at most 60 ps at TT | 33.6 ps, worst register clock pin | 07 |
-| Port register skew | within 5% of the period of the mean arrival | 50.1 ps at SS on the `out_ready` capture flop, over the 50 ps limit (pending) | 07 |
+| Clock pin slew | at most 60 ps at TT | 33.6 ps, worst register clock pin | 08 |
+| Port register skew | within 5% of the period of the mean arrival | 49.8 ps at SS, worst of 1,315 port registers | 08 |
 | Global-route overflow | none | none | 05 |
-| DRC, LVS, antennas | no class of error beyond a stock block's | 598 markers of M6.W.2 (pending), LVS passes, antennas not judged (no kit rules) | 07 |
-| Static IR drop | at most 3% per rail | 0.42% (estimate) | 07 |
-| Power | reported | 83.1 mW on the workload, 59.2 mW of it in the SRAMs (estimate) | 07 |
-| Sustained rate | at least 28 MACs per cycle | 31.27 MACs per cycle (`+test=workload`), 30.62 at D = 64 | 07 |
-| Size | about 50,000 cells | 61,546 cells after synthesis, 11,356 flops | 07 |
+| DRC, LVS, antennas | no class of error beyond a stock block's | no marker beyond a stock block's in the 90 of 450 windows that the deck ran on; LVS passes; the kit has no antenna rules | 08 |
+| Static IR drop | at most 3% per rail | 0.42% (2.9 mV), estimate | 08 |
+| Power | reported | 83.1 mW on the workload, 59.2 mW of it in the SRAMs, estimate | 08 |
+| Sustained rate | at least 28 MACs per cycle | 31.27 MACs per cycle (`+test=workload`), 30.62 at D = 64 | 08 |
+| Size | about 50,000 cells | 61,546 cells after synthesis, 11,356 flops; 68,524 placed after routing | 08 |
 | Starting utilization | 56% | 55.82% | 02, 05 |
 | Core aspect ratio | about 1.4:1 | 1.394 (240.84 x 172.80 um core) | 02, 05 |
-| SLVT share | at most 28% of cells | 23.0% at synthesis, 17.1% after placement | 01, 05 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | 07 |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100%; 1 survivor, listed below | 07 |
+| SLVT share | at most 28% of cells | 23.0% at synthesis, 17.1% after placement, 15.6% in the final netlist | 01, 05, 08 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | 08 |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100%; 1 survivor, listed below | 08 |
 
 ## Testbench runs
 
@@ -72,7 +70,7 @@ estimates.
 | `tests/` | Scaling vectors and their generator (`cases/`), scan and reset testbenches |
 | `constraints/` | One SDC per mode (`func.sdc`, `shift.sdc`) and the flow's variant |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `scripts/` | Outline derivation, floorplan check, layout picture, scan and reset simulations |
+| `scripts/` | Outline derivation, floorplan check, layout picture, scan and reset simulations, sign-off summary |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, design review |
 | `runs/` | Run table and records |
@@ -126,8 +124,9 @@ unconstrained endpoint, an illegal macro or an unconnected supply),
 self-test, the four-state reset simulation and the scan shift simulation.
 
 The whole sign-off, `make signoff`, needs the routed layout and is not part
-of CI. From a clean checkout it takes about five hours on 10 threads, most of
-it in the two detailed routes (the flow's and the ECO's).
+of CI. From a clean checkout it takes about four hours, most of it in the two
+detailed routes (the flow's, 1 h 52 min on 8 threads, and the ECO's, 36
+minutes on 14).
 
 ## RTL freeze
 
@@ -140,11 +139,11 @@ from a report, a design-review row or a failing test.
 
 ## Open items
 
-* The misses of run 07 in `signoff/pending`: M6 patches of the supply via
-  stacks (M6.W.2), the `out_ready` capture flop 0.1 ps over the port skew
-  limit, one scan input 7.5% over the slew limit and `scan_out[5]` without a
-  buffer. The ECO stage as committed has the fixes; its run 08 had not
-  finished.
+* Hold at FF misses by 0.25 ps on `u_merge.read_row[761]_reg/QN` to
+  `u_merge.read_row[135]_reg/SI` (run 08), in both modes, and the
+  enable-path report fails on the same path. The ECO's hold repair met its
+  10 ps margin on estimated wires, and the routed net came out short. It
+  stands in `signoff/pending`.
 * One mutant survives: the clock of one output-queue gate inverted. It moves
   that entry's load to the falling edge of the same cycle, with the same data,
   and the readout credits never write an entry that is being read, so no
@@ -155,8 +154,8 @@ from a report, a design-review row or a failing test.
 * The DRC deck of `signoff` ran on 90 of the die's 450 windows, so rules may
   be broken in windows that it did not draw.
 * The ECO stage's detailed route works through the whole die in its first
-  two iterations, so each round takes about an hour on 10 threads however
-  few nets changed. Its port-register rule reads lateness on the late
+  two iterations, so each round takes over half an hour on 14 threads
+  however few nets changed. Its port-register rule reads lateness on the late
   arrival, about 20 ps above sign-off's measure, and swaps more leaf buffers
   to SLVT than needed.
 * The supply via stacks are trimmed by the ECO stage on the routed database.
