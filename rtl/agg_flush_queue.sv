@@ -1,5 +1,6 @@
 module agg_flush_queue #(
-  parameter int LANES = 32
+  parameter int LANES  = 32,
+  parameter int SLICES = 1
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -18,9 +19,11 @@ module agg_flush_queue #(
   output logic                  head_parity,
   output logic                  head_last,
 
-  input  logic                  sum_index,
+  input  logic [SLICES-1:0]     sum_index,
   output logic [LANES*24-1:0]   sum
 );
+
+  localparam int SLICE_BITS = LANES * 24 / SLICES;
 
   logic [1:0]                entry_valid;
   logic                      write_index;
@@ -94,7 +97,11 @@ module agg_flush_queue #(
   // a popped entry is not rewritten before its returned credit has passed the
   // issue and lane stages, so the add two cycles after the pop reads the sum
   // in place
-  assign sum = sum_index ? entry_1_sum : entry_0_sum;
+  always_comb begin
+    for (int slice = 0; slice < SLICES; slice++)
+      sum[SLICE_BITS*slice +: SLICE_BITS] = sum_index[slice] ? entry_1_sum[SLICE_BITS*slice +: SLICE_BITS]
+                                                             : entry_0_sum[SLICE_BITS*slice +: SLICE_BITS];
+  end
 
   // credit checks: no push into a full queue or into the entry popped in the
   // previous cycle, whose sum the add still needs

@@ -26,7 +26,9 @@ module agg_merge #(
   input  logic                 readout_credit
 );
 
-  localparam int ROW_BITS = LANES * 24;
+  localparam int ROW_BITS  = LANES * 24;
+  localparam int PAIRS     = 3;
+  localparam int PAIR_BITS = ROW_BITS / PAIRS;
 
   // one credit per output queue entry
   localparam logic [2:0] READOUT_CREDITS = 3'd6;
@@ -71,13 +73,13 @@ module agg_merge #(
   logic [ROW_BITS-1:0]  read_row;
 
   logic                 m2_valid;
-  logic                 m2_index;
+  logic [PAIRS-1:0]     m2_index;
+  logic [PAIRS-1:0]     m2_from_m3;
+  logic [PAIRS-1:0]     m2_from_m4;
+  logic [PAIRS-1:0]     m2_from_read;
   logic [7:0]           m2_row;
   logic                 m2_parity;
   logic                 m2_last;
-  logic                 m2_from_m3;
-  logic                 m2_from_m4;
-  logic                 m2_from_read;
   logic [ROW_BITS-1:0]  m2_base;
   logic [ROW_BITS-1:0]  m2_sum;
 
@@ -97,7 +99,8 @@ module agg_merge #(
 
   // flush queue
   agg_flush_queue #(
-    .LANES (LANES)
+    .LANES  (LANES),
+    .SLICES (PAIRS)
   ) u_flush_queue (
     .clk         (clk),
     .rst_n       (rst_n),
@@ -240,19 +243,30 @@ module agg_merge #(
   assign m1_hit_m3 = m3_valid && m3_row == m1_row;
 
   always_ff @(posedge clk) begin
-    m2_index     <= m1_index;
-    m2_row       <= m1_row;
-    m2_parity    <= m1_parity;
-    m2_last      <= m1_last;
-    m2_from_m3   <= !m1_first && m1_hit_m2;
-    m2_from_m4   <= !m1_first && !m1_hit_m2 && m1_hit_m3;
-    m2_from_read <= !m1_first && !m1_hit_m2 && !m1_hit_m3;
+    m2_row    <= m1_row;
+    m2_parity <= m1_parity;
+    m2_last   <= m1_last;
+  end
+
+  // one copy of the selects per macro pair, so that each copy drives 256 row
+  // bits and not 768. keep stops synthesis from merging the copies.
+  for (genvar pair = 0; pair < PAIRS; pair++) begin : g_select
+    (* keep *) always_ff @(posedge clk) begin
+      m2_index[pair]     <= m1_index;
+      m2_from_m3[pair]   <= !m1_first && m1_hit_m2;
+      m2_from_m4[pair]   <= !m1_first && !m1_hit_m2 && m1_hit_m3;
+      m2_from_read[pair] <= !m1_first && !m1_hit_m2 && !m1_hit_m3;
+    end
   end
 
   // m2: add, a first flush adds onto zero
-  assign m2_base = ({ROW_BITS{m2_from_m3}} & m3_sum)
-                 | ({ROW_BITS{m2_from_m4}} & m4_sum)
-                 | ({ROW_BITS{m2_from_read}} & read_row);
+  always_comb begin
+    for (int pair = 0; pair < PAIRS; pair++)
+      m2_base[PAIR_BITS*pair +: PAIR_BITS] =
+          ({PAIR_BITS{m2_from_m3[pair]}} & m3_sum[PAIR_BITS*pair +: PAIR_BITS])
+        | ({PAIR_BITS{m2_from_m4[pair]}} & m4_sum[PAIR_BITS*pair +: PAIR_BITS])
+        | ({PAIR_BITS{m2_from_read[pair]}} & read_row[PAIR_BITS*pair +: PAIR_BITS]);
+  end
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++)
