@@ -19,10 +19,10 @@ set_timing_derate -late -net_delay 1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
-# shift mode
-# scan_en is held high for the whole shift, so every flop takes its scan
-# input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# test mode
+# scan_en is left free, so that shift, capture and the enable network to
+# every scan enable and clock-gate test enable are all timed at the test
+# clock. It takes the south edge's budget like the other scan ports.
 
 # port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

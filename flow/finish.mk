@@ -15,26 +15,38 @@ PYTHON_EXE ?= python3
 export ECO_EDITS ?=
 export ECO_SETUP_MARGIN = 5
 export ECO_SLEW_MARGIN  = 10
+export ECO_HOLD_MARGIN  = 10
 
 FINISH_INPUTS = flow/finish.mk flow/route.mk flow/config.mk flow/floorplan.cfg $(SDC_FILE) $(FUNC_SDC) $(SHIFT_SDC)
 
 .PHONY: eco finish gds views timing-final timing-final-selftest
 
-eco: $(BUILD)/6_3_eco.odb
+eco: $(BUILD)/6_4_eco.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 views: $(BUILD)/$(DESIGN_NAME).lef $(BUILD)/$(DESIGN_NAME)_ss.lib $(BUILD)/$(DESIGN_NAME)_ff.lib
 timing-final: $(BUILD)/reports/final_timing_ss.rpt
 
 # routed parasitics and engineering change
-$(eval $(call stage,extract_routed,$(BUILD)/6_2_drt_ss.spef,$(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS) $(BUILD)/6_2_drt.odb,$(OPENROAD) $(SCRIPTS)/extract_routed.tcl))
+# Two rounds, each on parasitics extracted from the database it starts from.
+# The router redraws every net whose pins the first round changed, which
+# moves the slack of paths that round never touched. The second round
+# repairs those and routes only if it changed something.
+ECO_INPUTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/port_buffers.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS)
+EXTRACT    = $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS)
 
+$(eval $(call stage,extract_routed,$(BUILD)/6_2_drt_ss.spef,$(EXTRACT) $(BUILD)/6_2_drt.odb,EXTRACT_FROM=6_2_drt $(OPENROAD) $(SCRIPTS)/extract_routed.tcl))
 $(BUILD)/6_2_drt_ff.spef: $(BUILD)/6_2_drt_ss.spef
 
-$(eval $(call stage,eco,$(BUILD)/6_3_eco.odb,$(SCRIPTS)/eco.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS) $(ECO_EDITS) $(BUILD)/6_2_drt.odb $(BUILD)/6_2_drt_ss.spef $(BUILD)/6_2_drt_ff.spef,$(OPENROAD) $(SCRIPTS)/eco.tcl))
+$(eval $(call stage,eco,$(BUILD)/6_3_eco.odb,$(ECO_INPUTS) $(ECO_EDITS) $(BUILD)/6_2_drt.odb $(BUILD)/6_2_drt_ss.spef $(BUILD)/6_2_drt_ff.spef,ECO_FROM=6_2_drt ECO_TO=6_3_eco $(OPENROAD) $(SCRIPTS)/eco.tcl))
+
+$(eval $(call stage,extract_eco,$(BUILD)/6_3_eco_ss.spef,$(EXTRACT) $(BUILD)/6_3_eco.odb,EXTRACT_FROM=6_3_eco $(OPENROAD) $(SCRIPTS)/extract_routed.tcl))
+$(BUILD)/6_3_eco_ff.spef: $(BUILD)/6_3_eco_ss.spef
+
+$(eval $(call stage,eco_final,$(BUILD)/6_4_eco.odb,$(ECO_INPUTS) $(BUILD)/6_3_eco.odb $(BUILD)/6_3_eco_ss.spef $(BUILD)/6_3_eco_ff.spef,ECO_FROM=6_3_eco ECO_TO=6_4_eco ECO_EDITS= $(OPENROAD) $(SCRIPTS)/eco.tcl))
 
 # fill, netlist, parasitics and constraints
-$(eval $(call stage,finish,$(BUILD)/final.odb,$(SCRIPTS)/finish.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS) $(BUILD)/6_3_eco.odb,$(OPENROAD) $(SCRIPTS)/finish.tcl))
+$(eval $(call stage,finish,$(BUILD)/final.odb,$(SCRIPTS)/finish.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS) $(BUILD)/6_4_eco.odb,$(OPENROAD) $(SCRIPTS)/finish.tcl))
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final_ss.spef $(BUILD)/final_ff.spef: $(BUILD)/final.odb
 

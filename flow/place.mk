@@ -14,10 +14,10 @@ $(eval $(call stage,floorplan,$(BUILD)/2_floorplan.odb,$(SCRIPTS)/floorplan.tcl 
 $(eval $(call stage,pdn,$(BUILD)/3_pdn.odb,$(SCRIPTS)/pdn.tcl $(PLACE_INPUTS) $(BUILD)/2_floorplan.odb,$(OPENROAD) $(SCRIPTS)/pdn.tcl))
 
 # global placement and scan stitching
-$(eval $(call stage,place_global,$(BUILD)/4_1_gpl.odb,$(SCRIPTS)/place_global.tcl $(PLACE_INPUTS) $(FLOW_INPUTS) $(BUILD)/3_pdn.odb,$(OPENROAD) $(SCRIPTS)/place_global.tcl))
+$(eval $(call stage,place_global,$(BUILD)/4_1_gpl.odb,$(SCRIPTS)/place_global.tcl $(SCRIPTS)/port_buffers.tcl $(PLACE_INPUTS) $(FLOW_INPUTS) $(BUILD)/3_pdn.odb,$(OPENROAD) $(SCRIPTS)/place_global.tcl))
 
 # repair and detailed placement
-$(eval $(call stage,place_detail,$(BUILD)/4_2_dpl.odb,$(SCRIPTS)/place_detail.tcl $(PLACE_INPUTS) $(FLOW_INPUTS) $(BUILD)/4_1_gpl.odb,$(OPENROAD) $(SCRIPTS)/place_detail.tcl))
+$(eval $(call stage,place_detail,$(BUILD)/4_2_dpl.odb,$(SCRIPTS)/place_detail.tcl $(SCRIPTS)/port_buffers.tcl $(PLACE_INPUTS) $(FLOW_INPUTS) $(BUILD)/4_1_gpl.odb,$(OPENROAD) $(SCRIPTS)/place_detail.tcl))
 
 # floorplan targets
 check-floorplan: $(BUILD)/2_floorplan.odb $(BUILD)/4_2_dpl.odb

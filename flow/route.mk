@@ -23,7 +23,7 @@ export CLOCK_ROUTE_LAYERS   = M4-M7
 export LAYER_ADJUSTMENTS    = M1 0.5 M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1
 export DETAILED_ROUTE_ITERS = 64
 
-ROUTE_INPUTS = flow/route.mk flow/config.mk flow/floorplan.cfg $(SDC_FILE) $(FUNC_SDC)
+ROUTE_INPUTS = $(SCRIPTS)/port_buffers.tcl flow/route.mk flow/config.mk flow/floorplan.cfg $(SDC_FILE) $(FUNC_SDC)
 
 .PHONY: cts route
 

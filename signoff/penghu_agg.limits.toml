@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 cells
+# ceiling at twice the planned 50,000 cells; the first synthesis at 32 lanes gave 61,546
 cells = 100000
 
 [limits]
@@ -67,3 +67,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 28.0
+
+# frozen outline, die 245.16 x 177.12 um from 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 43423

@@ -277,9 +277,8 @@ if {[tcl::mathfunc::min {*}$leads] < $::env(SRAM_LEAD_MIN)} {
 # Registers on port paths must lie within 5% of the period of the mean
 # arrival, the midpoint of early and late, at every corner. An early one
 # gets a buffer of its own, acted on at 80% of the limit to leave room for
-# routing. A late one is only reported: hung higher on the tree, its long
-# wire broke the clock slew limit. The scan ports are left out, since
-# functional mode holds scan_en and the shift period is ten times longer.
+# routing. The scan ports are left out, since functional mode holds scan_en
+# and the shift period is ten times longer.
 proc port_registers {} {
   set inputs {}
   foreach port [all_inputs -no_clocks] {
@@ -340,6 +339,139 @@ if {$index} {
 }
 utl::info FLW 57 "$index early port registers delayed"
 
+# late and far registers
+# The tree serves a lone register at the die's edge from a leaf buffer far
+# away, so its clock comes late and slow (out_valid_reg was 82 ps after the
+# mean at SS and captured_ready_reg had 169 ps of slew). The registers of a
+# leaf that are late by 60% of the limit, or over 80% of the slew limit,
+# move to a copy of the leaf buffer placed among them and fed from the
+# leaf's own input, which takes the long wire off their path. If they are
+# still late, the copy is fed from the leaf's ancestors in turn, and the
+# nearest to the mean is kept. The move is undone if it makes them worse.
+proc clock_slew {pin} {
+  update_timing
+  set vertex [lindex [$pin vertices] 0]
+  set tt [sta::find_scene tt]
+  return [expr {max([$vertex slew_scenes_string rise [list $tt] max 0 3], [$vertex slew_scenes_string fall [list $tt] max 0 3])}]
+}
+
+# worst offset from the mean over the corners, zero for a register off the ports
+proc worst_offset {names} {
+  global at_ports
+  set worst 0
+  foreach corner {ss ff tt} {
+    set offsets [port_offsets $corner]
+    foreach name $names {
+      if {[dict exists $offsets $name] && abs([dict get $offsets $name]) > abs($worst)} {
+        set worst [dict get $offsets $name]
+      }
+    }
+  }
+  return $worst
+}
+
+proc worst_slew {names} {
+  set worst 0
+  foreach name $names {
+    set worst [expr {max($worst, [clock_slew [get_pins $name]])}]
+  }
+  return $worst
+}
+
+set far {}
+foreach corner {ss ff tt} {
+  dict for {name offset} [port_offsets $corner] {
+    if {$offset > 0.6 * $port_bar} {
+      dict set far $name 1
+    }
+  }
+}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] ne $::env(MACRO_NAME)
+      && [clock_slew $pin] > 0.8 * $::env(CLOCK_SLEW_LIMIT)} {
+    dict set far [get_full_name $pin] 1
+  }
+}
+
+# grouped by leaf buffer
+set groups {}
+foreach name [dict keys $far] {
+  set leaf [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]]
+  if {[string match BUF* [get_property $leaf ref_name]]} {
+    dict lappend groups [get_full_name $leaf] $name
+  }
+}
+
+set index 0
+dict for {leaf names} $groups {
+  set offset_before [worst_offset $names]
+  set slew_before [worst_slew $names]
+  set x 0
+  set y 0
+  foreach name $names {
+    set box [[sta::sta_to_db_inst [[get_pins $name] instance]] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $names]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $names]}]
+  }
+  set pins [get_pins $names]
+  set buffer [get_full_name [insert_buffer -load_pins $pins -buffer_cell [get_property [get_cells $leaf] ref_name] \
+    -location [list $x $y] -buffer_name clkbuf_far_$index -net_name clknet_far_$index]]
+  set leaf_net [get_nets -of_objects [get_pins $buffer/A]]
+  set taps [list [get_nets -of_objects [get_pins $leaf/A]]]
+  while {1} {
+    set driver [get_pins -quiet -of_objects [lindex $taps end] -filter "direction == output"]
+    if {$driver eq "" || ![string match BUF* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      break
+    }
+    lappend taps [get_nets -of_objects [get_pins [get_full_name [get_cells -of_objects $driver]]/A]]
+  }
+  set best ""
+  foreach tap $taps {
+    disconnect_pin [get_full_name [get_nets -of_objects [get_pins $buffer/A]]] [get_pins $buffer/A]
+    connect_pin [get_full_name $tap] [get_pins $buffer/A]
+    estimate_parasitics -placement
+    set offset [worst_offset $names]
+    set slew [worst_slew $names]
+    if {$slew <= $::env(CLOCK_SLEW_LIMIT) && ($best eq "" || abs($offset) < abs([lindex $best 1]))} {
+      set best [list $tap $offset $slew]
+    }
+    if {$offset <= 0.6 * $port_bar} {
+      break
+    }
+  }
+  if {$best eq ""} {
+    set best [list [lindex $taps 0] $offset $slew]
+  }
+  lassign $best feed offset_after slew_after
+  if {[get_full_name [get_nets -of_objects [get_pins $buffer/A]]] ne [get_full_name $feed]} {
+    disconnect_pin [get_full_name [get_nets -of_objects [get_pins $buffer/A]]] [get_pins $buffer/A]
+    connect_pin [get_full_name $feed] [get_pins $buffer/A]
+    estimate_parasitics -placement
+  }
+  if {abs($offset_after) < abs($offset_before) && $slew_after <= $::env(CLOCK_SLEW_LIMIT)
+      || $slew_before > 0.8 * $::env(CLOCK_SLEW_LIMIT) && $slew_after < $slew_before} {
+    set verdict kept
+    incr index
+  } else {
+    set verdict undone
+    set far_net [get_full_name [get_nets -of_objects [get_pins $buffer/Y]]]
+    foreach name $names {
+      disconnect_pin $far_net [get_pins $name]
+      connect_pin [get_full_name $leaf_net] [get_pins $name]
+    }
+    odb::dbInst_destroy [$block findInst $buffer]
+    odb::dbNet_destroy [$block findNet $far_net]
+    estimate_parasitics -placement
+  }
+  utl::info FLW 58 [format "%s, %d registers: %s ps from the mean and %.1f ps slew, with a copy on %s %s ps and %.1f ps, %s" \
+    $leaf [llength $names] [ps $offset_before] $slew_before [get_full_name $feed] [ps $offset_after] $slew_after $verdict]
+}
+if {$index} {
+  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+  estimate_parasitics -placement
+}
+utl::info FLW 59 "$index leaf buffers copied for late or slow registers"
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -355,6 +487,8 @@ detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 # from the legal places.
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_ports
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 check_placement -verbose
 estimate_parasitics -placement

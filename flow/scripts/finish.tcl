@@ -1,6 +1,6 @@
 set_thread_count $::env(NUM_THREADS)
 
-read_db $::env(BUILD)/6_3_eco.odb
+read_db $::env(BUILD)/6_4_eco.odb
 source [file join [file dirname [info script]] extract.tcl]
 
 define_corners ss ff

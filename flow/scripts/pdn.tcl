@@ -44,6 +44,72 @@ add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 
+# supply via stacks
+# pdngen sizes each via of the M5 to M8 stacks to the whole crossing, which
+# leaves M6 pads 1.5 um tall (the deck's M6.W.2 allows 0.64) and V7 cuts
+# with no M7 enclosure at their ends (V7.M7.EN.1 wants 11 nm on two
+# opposite sides). The arrays are cut down once drawn.
+set block [ord::get_db_block]
+set m6_max_height 640
+foreach via [$block getVias] {
+  if {![$via hasParams]} {
+    continue
+  }
+  set params [$via getViaParams]
+  set cut [[$params getCutLayer] getName]
+  set rows [$params getNumCutRows]
+  set pitch [expr {[$params getYCutSize] + [$params getYCutSpacing]}]
+  if {$cut in {V5 V6}} {
+    set enclosure [expr {max([$params getYBottomEnclosure], [$params getYTopEnclosure])}]
+    set fit [expr {($m6_max_height - 2 * $enclosure + [$params getYCutSpacing]) / $pitch}]
+    if {$rows <= $fit} {
+      continue
+    }
+    $params setNumCutRows $fit
+  } elseif {$cut eq "V7" && [$params getYBottomEnclosure] < 11} {
+    $params setNumCutRows [expr {$rows - 1}]
+    $params setYBottomEnclosure 11
+  } else {
+    continue
+  }
+  $via setViaParams $params
+  utl::info FLW 21 "supply via [$via getName]: $rows cut rows to [$params getNumCutRows]"
+}
+
+# pdngen also joins the stacked pads with an M6 patch as tall as the
+# crossing. Each is cut to the height of the new pads, about its centre.
+set m6 [[ord::get_db_tech] findLayer M6]
+set pad_height 0
+foreach via [$block getVias] {
+  foreach box [$via getBoxes] {
+    if {[$box getTechLayer] eq $m6} {
+      set pad_height [expr {max($pad_height, [$box getDY])}]
+    }
+  }
+}
+set patches {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m6 && [$box getDY] > $m6_max_height} {
+        lappend patches [list $swire $box]
+      }
+    }
+  }
+}
+foreach patch $patches {
+  lassign $patch swire box
+  set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+  set corners [list [$box xMin] [expr {$middle - $pad_height / 2}] [$box xMax] [expr {$middle + $pad_height / 2}]]
+  set type [$box getWireShapeType]
+  odb::dbSBox_destroy $box
+  odb::dbSBox_create $swire $m6 {*}$corners $type
+}
+utl::info FLW 22 "[llength $patches] M6 patches cut to [ord::dbu_to_microns $pad_height] um"
+
 # checks
 foreach net {VDD VSS} {
   check_power_grid -net $net

@@ -43,6 +43,11 @@ if {$::env(PLACE_REPAIR_TIMING)} {
   detailed_placement
 }
 
+source [file join [file dirname [info script]] port_buffers.tcl]
+if {[llength [buffer_ports]]} {
+  detailed_placement
+}
+
 optimize_mirroring
 check_placement -verbose
 

@@ -204,6 +204,9 @@ foreach members $chains {
 utl::info FLW 31 [format "%d chains, %.0f um of flop to flop distance, %d domain crossings" \
   $chain_count [expr {$length / double($dbu)}] $crossings]
 
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_ports
+
 # and on an endpoint that no constraint reaches, once the chains are in
 sta::with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints }
 if {[string match "*unconstrained endpoint*" $setup_report]} {

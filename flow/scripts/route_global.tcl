@@ -64,6 +64,8 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 
 global_route -start_incremental
+source [file join [file dirname [info script]] port_buffers.tcl]
+buffer_ports
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 global_route -end_incremental -congestion_report_file $reports/6_1_congestion_repair_setup.rpt
 
