@@ -62,19 +62,28 @@ timing: $(BUILD)/reports/4_2_dpl_timing_ss.rpt
 # clock tree, routing and hand-off views
 include flow/route.mk
 include flow/finish.mk
+include flow/checks.mk
+include flow/handoff.mk
 
 # checks
 bench:
 	signoff run signoff/penghu_agg.toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# continuous integration: function checks, the flow through placement, the
-# early sign-off of the placed database and the floorplan targets
+# continuous integration: function checks side by side with the flow
+# through placement, then the early sign-off of the placed database and the
+# floorplan targets
+.PHONY: ci-function ci-flow
+
 ci:
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow
+
+ci-function:
 	signoff run signoff/penghu_agg.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(BUILD)/signoff/function
-	$(MAKE) place
+
+ci-flow:
+	$(MAKE) -j1 place
 	signoff run signoff/penghu_agg.toml --early $(BUILD)/4_2_dpl.odb -j $(NUM_THREADS) --out $(BUILD)/signoff/early
-	$(MAKE) check-floorplan check-floorplan-selftest
-	$(MAKE) reset-x-sim scan-sim
+	$(MAKE) -j1 check-floorplan check-floorplan-selftest reset-x-sim scan-sim
 
 # full sign-off
 # Every result is rebuilt as far as its inputs changed, then the whole
@@ -82,7 +91,8 @@ ci:
 # summary fails if any of them did. RECORD=--record appends the run's
 # figures to runs/signoff.csv.
 OWN_CHECKS = check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest \
-             reset-x-sim reset-x-sim-selftest timing-final timing-final-selftest
+             reset-x-sim reset-x-sim-selftest timing-final timing-final-selftest \
+             sram-lead sram-lead-selftest
 SUMMARY    = $(BUILD)/summary
 RECORD    ?=
 

@@ -1,0 +1,40 @@
+.PHONY: sram-lead sram-lead-selftest
+
+# sram clock lead
+# The macros' clock must lead their launching registers by SRAM_LEAD_MIN at
+# FF on the routed database and its extracted parasitics.
+SRAM_LEAD_REPORT = $(BUILD)/reports/final_sram_lead.rpt
+
+sram-lead: $(BUILD)/final.odb $(BUILD)/final_ff.spef
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@rm -f $(SRAM_LEAD_REPORT)
+	@echo "sram-lead: running, log in $(BUILD)/logs/sram_lead.log"
+	@$(OPENROAD) $(SCRIPTS)/sram_lead.tcl > $(BUILD)/logs/sram_lead.log 2>&1; status=$$?; \
+	if [ ! -f $(SRAM_LEAD_REPORT) ]; then tail -n 20 $(BUILD)/logs/sram_lead.log; exit 1; fi; \
+	cat $(SRAM_LEAD_REPORT); \
+	[ $$status -eq 0 ] && tail -n 1 $(SRAM_LEAD_REPORT) | grep -q "^PASS"
+
+# The self-test adds 0.2 pF at the clock pin of u_mrg_0's macro in a copy of
+# the FF parasitics, which delays that pin behind its launching registers,
+# and passes only when the check fails on that macro's lead.
+SRAM_LEAD_SPOIL = u_merge.u_mrg_0.u_macro
+SRAM_LEAD_SELFTEST = $(BUILD)/sram_lead_selftest
+
+sram-lead-selftest: $(BUILD)/final.odb $(BUILD)/final_ff.spef
+	@rm -rf $(SRAM_LEAD_SELFTEST) && mkdir -p $(SRAM_LEAD_SELFTEST)
+	@ln -s $(abspath $(BUILD)/final.odb) $(SRAM_LEAD_SELFTEST)/final.odb
+	@awk -v inst=$(SRAM_LEAD_SPOIL) -v pin=$(MACRO_CLOCK_PIN) -v extra=0.2 ' \
+	  /^\*NAME_MAP/ { names = 1 } \
+	  /^\*(PORTS|D_NET)/ { names = 0 } \
+	  names && NF == 2 { name = $$2; gsub(/\\/, "", name); if (name == inst) node = $$1 ":" pin } \
+	  node != "" && NF == 3 && $$1 ~ /^[0-9]+$$/ && $$2 == node { $$3 += extra; spoiled++ } \
+	  { print } \
+	  END { exit spoiled != 1 }' $(BUILD)/final_ff.spef > $(SRAM_LEAD_SELFTEST)/final_ff.spef \
+	  || { echo "selftest: cannot add the load at $(SRAM_LEAD_SPOIL)/$(MACRO_CLOCK_PIN)"; exit 1; }
+	@BUILD=$(SRAM_LEAD_SELFTEST) $(OPENROAD) $(SCRIPTS)/sram_lead.tcl > $(SRAM_LEAD_SELFTEST)/run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^FAIL $(SRAM_LEAD_SPOIL): lead_latest" $(SRAM_LEAD_SELFTEST)/run.log; then \
+	  echo "selftest: the late clock at $(SRAM_LEAD_SPOIL) was not caught (exit $$status)"; exit 1; \
+	fi; \
+	grep -e "^$(SRAM_LEAD_SPOIL) " -e "^FAIL" $(SRAM_LEAD_SELFTEST)/run.log
+	@echo "selftest: the late clock at $(SRAM_LEAD_SPOIL) was caught"

@@ -1,0 +1,155 @@
+set_thread_count $::env(NUM_THREADS)
+
+set odb $::env(BUILD)/final.odb
+set spef $::env(BUILD)/final_ff.spef
+set limit $::env(SRAM_LEAD_MIN)
+set expected [llength $::env(MACRO_ORDER)]
+foreach path [list $odb $spef] {
+  if {![file readable $path]} {
+    puts "FAIL cannot read $path"
+    exit 1
+  }
+}
+
+read_db $odb
+
+# fast corner
+# The session holds the FF Liberty alone, so no slow delay can reach the
+# fast view. The port budgets are taken before the parasitics are read,
+# which moves input and output delays only, never a clock arrival.
+define_corners ff
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner ff $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+read_spef -corner ff $spef
+set_propagated_clock [all_clocks]
+
+proc ps {seconds} {
+  return [format %.1f [expr {$seconds * 1e12}]]
+}
+
+# early (min) or late (max) clock arrival at a pin in seconds, empty if untimed
+proc clock_arrival {pin corner side} {
+  set found {}
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[lindex [$path tag] 1] eq $corner && [string match "*(clock prop)*" [$path tag]]} {
+      lappend found [$path arrival]
+    }
+  }
+  $paths finish
+  if {![llength $found]} {
+    return ""
+  }
+  return [tcl::mathfunc::$side {*}$found]
+}
+
+# register clock pins in the fan-in of the macro's inputs
+proc launch_pins {name} {
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set clocks {}
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[get_property $pin is_register_clock] && $cell ne $::env(MACRO_NAME)} {
+      lappend clocks $pin
+    }
+  }
+  return $clocks
+}
+
+# macros
+set srams {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(MACRO_NAME)} {
+    lappend srams [$inst getName]
+  }
+}
+set srams [lsort $srams]
+
+set failures {}
+if {![llength $srams]} {
+  lappend failures "FAIL count: no instance of $::env(MACRO_NAME)"
+} elseif {[llength $srams] != $expected} {
+  lappend failures "FAIL count: [llength $srams] instances of $::env(MACRO_NAME), the floorplan places $expected"
+}
+
+# lead at FF
+# The arrivals are read straight off the timing graph, so a search is run
+# first to fill it.
+sta::worst_slack_cmd max
+set rows {}
+set leads {}
+foreach name $srams {
+  set registers [launch_pins $name]
+  if {![llength $registers]} {
+    lappend failures "FAIL $name: no launching register"
+    lappend rows [list $name 0 - - -]
+    continue
+  }
+
+  set untimed {}
+  set latest ""
+  set earliest ""
+  set latest_pin ""
+  foreach pin $registers {
+    set arrival [clock_arrival $pin ff min]
+    if {$arrival eq ""} {
+      lappend untimed [get_full_name $pin]
+      continue
+    }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+      set latest_pin [get_full_name $pin]
+    }
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  set clock_pin [get_pins $name/$::env(MACRO_CLOCK_PIN)]
+  set sram [clock_arrival $clock_pin ff max]
+  if {$sram eq ""} {
+    lappend untimed [get_full_name $clock_pin]
+  }
+  if {[llength $untimed]} {
+    lappend failures "FAIL $name: untimed at FF, [llength $untimed] clock pins ([lrange $untimed 0 2])"
+    lappend rows [list $name [llength $registers] - - -]
+    continue
+  }
+
+  set lead_latest [expr {$latest - $sram}]
+  set lead_earliest [expr {$earliest - $sram}]
+  lappend leads [ps $lead_latest]
+  lappend rows [list $name [llength $registers] [ps $lead_latest] [ps $lead_earliest] $latest_pin]
+  if {[ps $lead_latest] < $limit} {
+    lappend failures "FAIL $name: lead_latest [ps $lead_latest] ps under $limit ps"
+  }
+}
+
+# report
+set lines [list "[file tail $odb] with [file tail $spef], corner ff, limit $limit ps" \
+  "lead: the latest and the earliest launching register's early clock arrival less the macro's late one" ""]
+lappend lines [format "%-30s %9s %11s %13s  %s" macro registers lead_latest lead_earliest latest_register]
+foreach row $rows {
+  lappend lines [format "%-30s %9s %11s %13s  %s" {*}$row]
+}
+lappend lines ""
+lappend lines {*}$failures
+if {[llength $failures]} {
+  lappend lines "FAIL sram clock lead at FF, failures: [llength $failures]"
+} else {
+  lappend lines "PASS sram clock lead at FF: $expected macros, least lead_latest [lindex [lsort -real $leads] 0] ps"
+}
+
+file mkdir $::env(BUILD)/reports
+set file [open $::env(BUILD)/reports/final_sram_lead.rpt w]
+puts $file [join $lines \n]
+close $file
+puts [join $lines \n]
+
+if {[llength $failures]} {
+  exit 1
+}
