@@ -11,8 +11,10 @@ foreach lib $libraries {
 }
 
 # constraints without the driving cell
-# The timing model would count the clock port's driving cell into every arc,
-# which makes hold at the top look better than it is.
+# write_timing_model counts the driving cell of the clock port into every arc,
+# which makes hold at the top look better than it is. The views read a copy of
+# the constraints with set_driving_cell dropped, because OpenSTA cannot remove
+# a driving cell once set and a later set_input_transition does not replace it.
 set stream [open $::env(FUNC_SDC)]
 set lines [split [read $stream] "\n"]
 close $stream
