@@ -1460,6 +1460,31 @@ module penghu_agg_tb;
     stream.end_interval('0);
     start_stream();
     run_stream();
+
+    // two runs to destination 200 across a shard boundary wait in the flush
+    // queue until the previous interval's readout has read row 200, so the
+    // merge takes them one cycle apart while the row still holds that sum
+    stream.begin_interval(1, 9, 256, 1);
+    stream.stage_clear();
+    stream.add_random_rows(4, 128);
+    for (int slot = 0; slot < 4; slot++)
+      stream.add_edge(0, 200, slot, stream.random_weight());
+    stream.commit_shard(0);
+    stream.end_interval('0);
+    stream.begin_interval(1, 5, 256, 2);
+    stream.stage_clear();
+    stream.add_random_rows(2, 8);
+    stream.add_edge(0, 200, 0, stream.random_weight());
+    stream.add_edge(0, 200, 1, stream.random_weight());
+    stream.commit_shard(0);
+    stream.stage_clear();
+    stream.add_random_rows(2, 8);
+    stream.add_edge(0, 200, 1, stream.random_weight());
+    stream.add_edge(0, 201, 0, stream.random_weight());
+    stream.commit_shard(1);
+    stream.end_interval('0);
+    start_stream();
+    run_stream();
   endtask
 
   task automatic run_review_empty();
