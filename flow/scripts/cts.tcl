@@ -219,13 +219,20 @@ foreach inst $srams {
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 estimate_parasitics -placement
 
+# Each feed's taps and the leads they gave are kept, since moving one feed
+# shifts the others a little and the rounds can circle without settling.
 set delays 0
-for {set round 1} {$round <= 10} {incr round} {
+set tried {}
+for {set round 1} {$round <= 20} {incr round} {
   set candidates [taps]
   set moved 0
   set short 0
+  set round_leads {}
   dict for {feed inst} $feeds {
     set lead_latest [lindex [lead $inst] 0]
+    set feed_inst [$block findInst $feed]
+    dict lappend tried $feed [list [[$feed_inst findITerm A] getNet] $lead_latest {*}[$feed_inst getLocation]]
+    lappend round_leads [ps $lead_latest]
     if {$lead_latest >= $lead_target && $lead_latest <= $lead_ceiling} {
       continue
     }
@@ -250,6 +257,7 @@ for {set round 1} {$round <= 10} {incr round} {
       incr moved
     }
   }
+  utl::info FLW 62 "round $round: sram leads [lsort -real $round_leads] ps, $moved feeds moved"
   if {$short && !$moved} {
     if {$delays == $::env(CTS_MAX_DELAY_BUFFERS)} {
       break
@@ -263,6 +271,40 @@ for {set round 1} {$round <= 10} {incr round} {
   detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
   estimate_parasitics -placement
 }
+
+# a feed still under the minimum goes back to the tap that served it best,
+# the lead nearest the target within the ceiling, else the largest
+set restored 0
+dict for {feed inst} $feeds {
+  if {[lindex [lead $inst] 0] >= $::env(SRAM_LEAD_MIN) * 1e-12} {
+    continue
+  }
+  set best ""
+  foreach row [dict get $tried $feed] {
+    set value [lindex $row 1]
+    set fits [expr {$value >= $lead_target && $value <= $lead_ceiling}]
+    set score [expr {$fits ? 1.0 - abs($value - $lead_target) : $value}]
+    if {$best eq "" || $score > [lindex $best 0]} {
+      set best [list $score {*}$row]
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  lassign $best score net value x y
+  set tap [[[$block findInst $feed] findITerm A] getNet]
+  if {$net ne $tap} {
+    disconnect_pin [$tap getName] $feed/A
+    connect_pin [$net getName] $feed/A
+    [$block findInst $feed] setLocation $x $y
+    incr restored
+  }
+}
+if {$restored} {
+  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+  estimate_parasitics -placement
+}
+utl::info FLW 63 "$restored sram feeds restored to their best tap"
 
 set leads {}
 foreach inst $srams {
