@@ -92,7 +92,7 @@ ci-flow:
 # figures to runs/signoff.csv.
 OWN_CHECKS = check-floorplan check-floorplan-selftest scan-sim scan-sim-selftest \
              reset-x-sim reset-x-sim-selftest timing-final timing-final-selftest \
-             sram-lead sram-lead-selftest
+             sram-lead sram-lead-selftest handoff handoff-selftest
 SUMMARY    = $(BUILD)/summary
 RECORD    ?=
 

@@ -17,6 +17,10 @@ export ECO_SETUP_MARGIN = 5
 export ECO_SLEW_MARGIN  = 10
 export ECO_HOLD_MARGIN  = 10
 
+# An output's last cell stands at most this far from its pin (um, along x
+# and y), so that the timing views hold against any load.
+export PORT_BUFFER_REACH = 15
+
 FINISH_INPUTS = flow/finish.mk flow/route.mk flow/config.mk flow/floorplan.cfg $(SDC_FILE) $(FUNC_SDC) $(SHIFT_SDC)
 
 .PHONY: eco finish gds views timing-final timing-final-selftest

@@ -89,6 +89,40 @@ foreach end [find_timing_paths -path_delay min -corner ff -slack_max [expr {$::e
 
 source [file join [file dirname [info script]] port_buffers.tcl]
 set port_buffers [buffer_ports]
+
+# An output driven from afar keeps a long wire between its last cell and the
+# pin, which the timing views model only as the port's load, so they came
+# out up to 9.4 ps early at FF (out_data[220] to [239] after run 09's first
+# ECO round). Each such output gets a buffer at its pin.
+set buffer_master [[ord::get_db] findMaster $::env(BUFFER_CELL)]
+set reach [expr {round($::env(PORT_BUFFER_REACH) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver [port_buffer_of $bterm]
+  if {$driver eq ""} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set box [$driver getBBox]
+  set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - [$pin xCenter]) + abs(([$box yMin] + [$box yMax]) / 2 - [$pin yCenter])}]
+  if {$distance <= $reach} {
+    continue
+  }
+  set name port_buffer_[$bterm getName]_near
+  regsub -all {[][]} $name _ name
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set port_net [odb::dbNet_create $block ${name}net]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $buffer setLocation [$pin xCenter] [$pin yCenter]
+  $buffer setPlacementStatus PLACED
+  lappend port_buffers [$bterm getName]
+}
 lappend summary "$residual hold buffers added after repair, [llength $port_buffers] port buffers added: [join $port_buffers]"
 lappend summary [slack_summary repaired]
 puts [join $summary "\n"]
