@@ -144,6 +144,10 @@ its sum instead of adding, so the rows need no clearing between intervals. The
 bit is set at M0 and not at M3, so that a second flush of the same row one or
 two cycles later adds onto the first.
 
+The M2 selects (the queue entry and the M3, M4 or read source) are held in
+three copies, one for each pair of merge macros, and each copy drives the 256
+bits of its pair.
+
 Readout
 ~~~~~~~
 
@@ -328,9 +332,20 @@ RTL freeze
 
 The RTL is frozen, and with it the outline in the table above (core 240.84 x
 172.80 um, die 245.16 x 177.12 um). The frozen RTL is that of commit
-``c57270c``, from which every run from 01 on was made. An
-RTL change after the freeze needs a reason from a report, a row of the design
-review or a failing test, and takes the whole flow again from synthesis.
+``c57270c``, from which runs 01 to 08 were made. An RTL change after the
+freeze needs a reason from a report, a row of the design review or a failing
+test, and takes the whole flow again from synthesis.
+
+One change was made after the freeze, in commit ``2ff416c``. The worst setup
+paths at SS of runs 06 and 08 all start at the four M2 select registers of the
+merge unit (``m2_index``, ``m2_from_m3``, ``m2_from_m4``, ``m2_from_read``)
+and spend about 200 ps in three levels of fan-out buffers to the 768 adder
+bits; run 06 missed by 17.2 ps there before its ECO. Each select is now held
+in one copy per macro pair, kept apart through synthesis, and the flush
+queue's sum mux is cut into the same three slices. The change adds 8 flops.
+``scripts/rtl_equiv.sh`` proves the new RTL equal to the frozen one by
+induction, with the macros as shared black boxes, and the testbench, coverage
+and mutants were run again on it (run 09).
 
 Power grid
 ~~~~~~~~~~
@@ -340,7 +355,8 @@ the block and is joined to the rails by via stacks, which also reach the
 macros' M4 supply pins through straps over the macros. Each stack from an M5
 strap to the M8 mesh has eight cuts at V5 and V6 and M6 pads 0.6 um tall,
 because an M6 shape may be at most 0.64 um tall. The grid generator draws the
-stacks across the whole crossing, and the ECO stage trims them. The block is
+stacks across the whole crossing, and the power-grid stage cuts them down
+to these sizes once drawn. The block is
 fed over its M9 pins. Static drop must stay within 3% per rail at TT, with the
 workload's power and an estimated 3 mW for each SRAM.
 
@@ -384,6 +400,28 @@ size, and with 28 lanes or fewer the tile cannot reach 28 MACs per cycle.
 
 The sum of at most 256 products of two INT8 values is at most 256 x 16,384 =
 2^22 in magnitude, so 24 bits hold it exactly.
+
+The plan gave about 50,000 cells. The first synthesis at 32 lanes (run 01)
+gave 61,546 cells in sign-off's count, with 11,356 flops, and that is the
+planned size from then on. The units divide as follows (synthesis report of
+the frozen RTL, standard cells only):
+
+==========  ======  =========  ======
+Unit        Cells   Area um2   Flops
+==========  ======  =========  ======
+Ingest       9,741    1,437.0   3,006
+Window       1,251      157.7     305
+Issue          602       72.1      73
+Lanes       21,554    2,566.5   1,617
+Merge       14,699    2,285.4   4,190
+Output      13,666    1,736.6   2,157
+Top             16        2.7       8
+Total       61,529    8,258.0  11,356
+==========  ======  =========  ======
+
+The lanes, the merge and the output carry most of it, and all three scale
+with ``LANES``. Fewer lanes would shrink the tile but miss the 28 MACs per
+cycle at 32-element rows, so 32 lanes stays.
 
 Verification
 ------------

@@ -72,7 +72,7 @@ estimates.
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
 | `scripts/` | Outline derivation, floorplan check, layout picture, scan and reset simulations, sign-off summary |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
-| `doc/` | Specification, interface, design review |
+| `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table and records |
 
 ## Tools
@@ -95,11 +95,13 @@ and a stage runs again only when the content of one of its inputs changed.
 | `make place` | global placement with scan stitching, repair, detailed placement, timing reports by mode |
 | `make cts` | register tree, SRAM branch, port registers, repair after the tree |
 | `make route` | global route with repair, detailed route (`6_2_drt.odb`) |
-| `make eco` | extraction of the routed database and the scripted ECO (`6_3_eco.odb`) |
+| `make eco` | extraction of the routed database and two ECO rounds, each on parasitics extracted from its own start (`6_3_eco.odb`, `6_4_eco.odb`) |
 | `make finish` | fill, `final.odb`, `final.def`, `final.v`, `final_ss.spef`, `final_ff.spef`, `final.sdc` |
 | `make gds` | `final.gds`, streamed by KLayout with the kit's cell layouts |
 | `make views` | `penghu_agg.lef`, `penghu_agg_ss.lib`, `penghu_agg_ff.lib`, one corner a session |
 | `make timing-final` | routed timing by mode and corner, and the enable-path report, which fails on any miss |
+| `make sram-lead` | each macro's clock lead over its launching registers at FF on the final database, which fails under 40 ps |
+| `make handoff` | every hand-off view in `build/penghu_agg/handoff/`, with a manifest and a comparison of the views against the block |
 | `make signoff` | everything above as far as its inputs changed, the whole `signoff run`, the own checks and a summary |
 | `make check-floorplan` | floorplan and scan targets held against the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
@@ -115,11 +117,11 @@ hours on 8 threads (`NUM_THREADS`, 4 by default) and 28 GB.
 
 The test command, which CI runs, is:
 
-    make ci
+    make ci NUM_THREADS=7
 
-It runs `signoff run --only lock,design,bench,coverage,mutants`, the flow
-through placement (which stops on a constraint that names nothing, an
-unconstrained endpoint, an illegal macro or an unconnected supply),
+It runs `signoff run --only lock,design,bench,coverage,mutants` beside the
+flow through placement (which stops on a constraint that names nothing, an
+unconstrained endpoint, an illegal macro or an unconnected supply), then
 `signoff run --early` on the placed database, the floorplan check with its
 self-test, the four-state reset simulation and the scan shift simulation.
 
