@@ -50,7 +50,7 @@ $(BUILD)/6_3_eco_ff.spef: $(BUILD)/6_3_eco_ss.spef
 $(eval $(call stage,eco_final,$(BUILD)/6_4_eco.odb,$(ECO_INPUTS) $(BUILD)/6_3_eco.odb $(BUILD)/6_3_eco_ss.spef $(BUILD)/6_3_eco_ff.spef,ECO_FROM=6_3_eco ECO_TO=6_4_eco ECO_EDITS= $(OPENROAD) $(SCRIPTS)/eco.tcl))
 
 # fill, netlist, parasitics and constraints
-$(eval $(call stage,finish,$(BUILD)/final.odb,$(SCRIPTS)/finish.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS) $(BUILD)/6_4_eco.odb,$(OPENROAD) $(SCRIPTS)/finish.tcl))
+$(eval $(call stage,finish,$(BUILD)/final.odb,$(SCRIPTS)/finish.tcl $(SCRIPTS)/port_names.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS) $(BUILD)/6_4_eco.odb,$(OPENROAD) $(SCRIPTS)/finish.tcl))
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final_ss.spef $(BUILD)/final_ff.spef: $(BUILD)/final.odb
 

@@ -330,6 +330,8 @@ def main():
     if os.path.exists(netlist):
         os.remove(netlist)
     physical = physical_masters(block)
+    names = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "scripts", "port_names.tcl")
+    design.evalTclString(f"source {{{names}}}; name_port_nets")
     design.evalTclString(f"write_verilog -remove_cells {{{' '.join(physical)}}} {{{netlist}}}")
     if not os.path.isfile(netlist) or os.path.getsize(netlist) == 0:
         raise RuntimeError(f"no netlist written to {netlist}")

@@ -35,6 +35,8 @@ if {[llength $unconnected]} {
 # database, def and netlist
 # The database and the DEF are written ahead of extraction, which drops the
 # router's patches.
+source [file join [file dirname [info script]] port_names.tcl]
+name_port_nets
 write_db $::env(BUILD)/final.odb
 write_def $::env(BUILD)/final.def
 
