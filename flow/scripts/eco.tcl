@@ -174,9 +174,44 @@ utl::info FLW 101 "eco: [llength $changed] cells new or changed, [dict size $tou
 # detailed route
 # The router has no option to work on some nets only, so a round that
 # changed nothing skips it.
+# The router can stop on a pin it finds no access to (DRT-1231), on a net
+# the round never touched, once new cells stand beside it. The nets of that
+# pin's cell lose their wires too, and the route starts again.
+proc route_eco {reports} {
+  set block [ord::get_db_block]
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERS) -output_drc $reports/$::env(ECO_TO)_drc.rpt -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
+      error $message
+    }
+    set name [string map {\\ {}} [file dirname $pin]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [file dirname $pin]]
+    }
+    if {$inst eq "NULL"} {
+      error "$message: no instance $name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    utl::info FLW 103 "no access to $pin, the nets of $name are routed again"
+  }
+}
+
 set markers 0
 if {[dict size $touched]} {
-  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERS) -output_drc $reports/$::env(ECO_TO)_drc.rpt -verbose 1
+  route_eco $reports
   set stream [open $reports/$::env(ECO_TO)_drc.rpt]
   while {[gets $stream line] >= 0} {
     if {[string match "violation type:*" [string trim $line]]} {
