@@ -20,6 +20,7 @@ SUPPLY_LAYERS = ["M8", "M9"]
 SESSION_SECONDS = 1800
 
 failures = []
+sessions = {}
 
 
 def fail(item, text):
@@ -463,10 +464,10 @@ def compare_timing(corner, view, design, ports, inputs, outputs, results, loads,
                 if block is None or derated is None:
                     fail(name, "missing from the block's timing dump")
                     continue
-                if block == "from_input":
+                if "from_input" in (block, derated):
                     fail(name, "the block's worst path to the port starts at an input, which the view has no arc for")
                     continue
-                if block == "none":
+                if block == "none" or derated == "none":
                     fail(name, "the view has the arc, the block has no path")
                     continue
                 block, derated = float(block), float(derated)
@@ -483,8 +484,7 @@ def compare_timing(corner, view, design, ports, inputs, outputs, results, loads,
 
     # one line per port group and edge: the port that agrees least
     print(f"{'arc':16} {'port':16} {'edge':5} {'ports':>5} {'liberty':>9} {'block':>9} {'diff':>7} {'derated':>9}")
-    order = [("setup", INPUT_PATTERN), ("hold", INPUT_PATTERN), ("output", OUTPUT_PATTERN)]
-    for check, _ in order:
+    for check in ("setup", "hold", "output"):
         groups = {}
         for row in rows:
             if row[0] == check:
@@ -932,7 +932,6 @@ def main():
           f"whichever is larger")
 
     # The corners time in sessions of their own while the abstract is checked.
-    sessions = {}
     if "timing" in args.checks:
         threads = max(1, args.threads // (len(args.corners) + 1))
         for corner in args.corners:
@@ -942,6 +941,9 @@ def main():
     ports = sorted(block["terms"])
     inputs = [port for port in ports if INPUT_PATTERN.match(port)]
     outputs = [port for port in ports if OUTPUT_PATTERN.match(port)]
+    for name in ("in_valid", "out_ready", "in_data", "out_valid", "in_ready", "out_data"):
+        if not any(bus_name(port) == name for port in inputs + outputs):
+            fail("timing ports", f"the database has no port {name}")
 
     if "abstract" in args.checks:
         print()
@@ -990,6 +992,9 @@ if __name__ == "__main__":
         status = main()
     except Exception:
         traceback.print_exc()
+        for session in sessions.values():
+            if session["process"].poll() is None:
+                session["process"].kill()
         print("compare views: FAIL, could not run")
         status = 2
     sys.stdout.flush()

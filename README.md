@@ -10,33 +10,40 @@ hardened flat on ASAP7 at 1.0 GHz.
 
 ![final layout, cell density under the macro row](runs/08_final.png)
 
-The tile is **not signed off**. The RTL is frozen and the layout is routed,
-with a GDS, the final netlist, SPEF, LEF and Liberty views. The last whole
-`signoff run` (run 08) passed every check but one: hold at FF misses by
-0.25 ps on one scan hop inside the merge capture register, in both modes.
-That miss stands in `signoff/pending`, so the verdict is `SIGNOFF OPEN`.
+The tile is **not signed off**, and release 1.0 has not been made. The last
+whole `signoff run` (run 08) passed every check but one: hold at FF missed
+by 0.25 ps on one scan hop inside the merge capture register, in both modes.
+That miss stands in `signoff/pending`, so its verdict was `SIGNOFF OPEN`.
+
+Run 09 rebuilds the tile from a clean checkout with every class of fault of
+runs 06 to 08 fixed at the stage that causes it, and with the merge selects
+replicated after the freeze (`runs/09_closure.rst`). It was routed with no
+violation and +18.6 ps of setup at SS before its ECO, and had not reached
+sign-off when this state was committed.
 
 ## Targets and results
 
-Figures come from the frozen RTL (commit `c57270c`) and the runs named beside
-them (`runs/`). Those of run 08 are from its whole `signoff run`, with
-parasitics extracted from the routed layout. Every path through an SRAM, and
-the power and drop figures, rest on the SRAMs' typical-only model and are
-estimates.
+Figures come from the runs named beside them (`runs/`). Those of run 08 are
+from its whole `signoff run` on the frozen RTL (commit `c57270c`), with
+parasitics extracted from the routed layout; those of run 09 come from its
+own stage reports on the RTL of commit `2ff416c` and are not sign-off's.
+Every path through an SRAM, and the power and drop figures, rest on the
+SRAMs' typical-only model and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +4.0 ps at SS; +220.7 ps at TT, +299.4 ps at FF | 08 |
 | Hold | 8 ps uncertainty, every corner, both modes | +8.8 ps at SS, +15.7 ps at TT, -0.25 ps at FF on one scan hop (pending) | 08 |
-| SRAM clock lead | at least 40 ps at FF | 50 to 65 ps after the clock tree | 05 |
+| SRAM clock lead | at least 40 ps at FF | 51.5 to 73.2 ps on the routed layout (`make sram-lead`); 51.9 to 98.1 ps after run 09's clock tree | 08, 09 |
 | Clock pin slew | at most 60 ps at TT | 33.6 ps, worst register clock pin | 08 |
-| Port register skew | within 5% of the period of the mean arrival | 49.8 ps at SS, worst of 1,315 port registers | 08 |
-| Global-route overflow | none | none | 05 |
+| Port register skew | within 5% of the period of the mean arrival | 49.8 ps at SS, worst of 1,315 port registers; 25.7 ps at SS after run 09's clock tree | 08, 09 |
+| Global-route overflow | none | none | 05, 09 |
 | DRC, LVS, antennas | no class of error beyond a stock block's | no marker beyond a stock block's in the 90 of 450 windows that the deck ran on; LVS passes; the kit has no antenna rules | 08 |
 | Static IR drop | at most 3% per rail | 0.42% (2.9 mV), estimate | 08 |
 | Power | reported | 83.1 mW on the workload, 59.2 mW of it in the SRAMs, estimate | 08 |
 | Sustained rate | at least 28 MACs per cycle | 31.27 MACs per cycle (`+test=workload`), 30.62 at D = 64 | 08 |
-| Size | about 50,000 cells | 61,546 cells after synthesis, 11,356 flops; 68,524 placed after routing | 08 |
+| Size | ceiling of 100,000 cells (twice the planned 50,000) | 61,546 cells after synthesis, 11,356 flops; 68,524 placed after routing | 08 |
+| Die area | at most 43,423 um2 | 43,422 um2 (245.16 x 177.12 um) | 08, 09 |
 | Starting utilization | 56% | 55.82% | 02, 05 |
 | Core aspect ratio | about 1.4:1 | 1.394 (240.84 x 172.80 um core) | 02, 05 |
 | SLVT share | at most 28% of cells | 23.0% at synthesis, 17.1% after placement, 15.6% in the final netlist | 01, 05, 08 |
@@ -52,7 +59,7 @@ estimates.
 | `backpressure` | random `out_ready`, slow and bursty sender |
 | `scale` | shift 0 and 15, ties, saturation, and the generated scaling table |
 | `reset` | resets of 1 to 6 cycles in mid-traffic on both streams, a beat offered in the first cycle after reset |
-| `review_runs` | end of stream, one destination in both passes, D = 1 back to back, one-edge runs to one row across shards (R1, R15) |
+| `review_runs` | end of stream, one destination in both passes, D = 1 back to back, one-edge runs to one row across shards (R1, R15), two flushes of one row read one cycle apart over an older sum |
 | `review_empty` | empty intervals between and after live ones, early CONFIG of an empty interval (R2, R13) |
 | `review_prefetch` | FEATURE blocks of a later interval before its CONFIG, across an empty interval (R14) |
 | `review_readout` | backpressure during readout while the next interval flushes one row behind (R3, R8) |
@@ -70,7 +77,7 @@ estimates.
 | `tests/` | Scaling vectors and their generator (`cases/`), scan and reset testbenches |
 | `constraints/` | One SDC per mode (`func.sdc`, `shift.sdc`) and the flow's variant |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `scripts/` | Outline derivation, floorplan check, layout picture, scan and reset simulations, sign-off summary |
+| `scripts/` | Outline derivation, floorplan check, layout picture, scan and reset simulations, RTL equivalence against the frozen RTL, view comparison, sign-off summary |
 | `signoff/` | Sign-off configuration, the locked limits and the pending list |
 | `doc/` | Specification, interface, design review, integration notes |
 | `runs/` | Run table and records |
@@ -110,8 +117,12 @@ and a stage runs again only when the content of one of its inputs changed.
 
 Each own check has a `-selftest` target that spoils its input and passes
 only when the check fails on it. `make signoff RECORD=--record` also writes
-the run's figures to `runs/signoff.csv`. The detailed route takes about two
-hours on 8 threads (`NUM_THREADS`, 4 by default) and 28 GB.
+the run's figures to `runs/signoff.csv`. The detailed route took 1 h 10 min
+on 12 threads (`NUM_THREADS`, 4 by default) and 29 GB in run 09, and each
+ECO round's route about 35 minutes, since the router works through the
+whole die in its first iterations however few nets changed.
+`scripts/rtl_equiv.sh FROZEN_RTL_DIR` proves the RTL equal to a copy of the
+frozen RTL (27 minutes, 3.7 GB).
 
 ## Test
 
@@ -126,45 +137,64 @@ unconstrained endpoint, an illegal macro or an unconnected supply), then
 self-test, the four-state reset simulation and the scan shift simulation.
 
 The whole sign-off, `make signoff`, needs the routed layout and is not part
-of CI. From a clean checkout it takes about four hours, most of it in the two
-detailed routes (the flow's, 1 h 52 min on 8 threads, and the ECO's, 36
-minutes on 14).
+of CI. From a clean checkout it takes about four hours on 12 threads, most
+of it in the three detailed routes (the flow's and one for each ECO round).
+CI took 18 minutes on this machine with a detailed route running beside it.
 
 ## RTL freeze
 
-The RTL is frozen at commit `c57270c`, from which every run from 01 on was
-made, and so is the outline: core 240.84 x 172.80 um (41,617 um2), die
+The RTL was frozen at commit `c57270c`, from which runs 01 to 08 were made,
+and so was the outline: core 240.84 x 172.80 um (41,617 um2), die
 245.16 x 177.12 um (43,422 um2), derived in `doc/specification.rst` (Outline)
 from 8,259 um2 of synthesized cells, 828 um2 of scan swap, 101 um2 of taps and
-14,045 um2 of macros at 56%. An RTL change after the freeze needs a reason
-from a report, a design-review row or a failing test.
+14,045 um2 of macros at 56%. One change followed, in commit `2ff416c`: the
+merge unit's M2 select registers are held in one copy per macro pair,
+because the worst setup paths of runs 06 and 08 started there and spent
+about 200 ps in fan-out buffers (`doc/specification.rst`, RTL freeze).
+`scripts/rtl_equiv.sh` proved the new RTL equal to the frozen one (37,121
+points), and the testbench, coverage (99.5% of lines, 99.3% of branches) and
+mutants (29 of 30, 20 of 20) ran on it.
+
+## Release 1.0
+
+Not made. Release 1.0 is `make signoff` whole from a clean checkout of the
+release commit, then `signoff run signoff/penghu_agg.toml --release`, and
+waits for run 09 to reach sign-off.
 
 ## Open items
 
-* Hold at FF misses by 0.25 ps on `u_merge.read_row[761]_reg/QN` to
-  `u_merge.read_row[135]_reg/SI` (run 08), in both modes, and the
-  enable-path report fails on the same path. The ECO's hold repair met its
-  10 ps margin on estimated wires, and the routed net came out short. It
-  stands in `signoff/pending`.
+* Run 09 has not reached sign-off. Its first ECO round was routing when this
+  state was committed, so the second round, the finish, the views, the whole
+  `signoff run`, the own checks on the routed layout and the release run are
+  still to run. Run 08's hold miss of 0.25 ps at FF stays in
+  `signoff/pending` until then; run 09 answers it with two ECO rounds, each
+  on parasitics extracted from its own start.
 * One mutant survives: the clock of one output-queue gate inverted. It moves
-  that entry's load to the falling edge of the same cycle, with the same data,
-  and the readout credits never write an entry that is being read, so no
-  zero-delay simulation can tell it apart.
-* `scan_en` is held by case analysis in both sign-off modes, so the path from
-  `scan_en` to every scan-enable pin is timed only by the flow's SDC, with the
-  shift budget over ten cycles. No capture mode is signed off.
-* The DRC deck of `signoff` ran on 90 of the die's 450 windows, so rules may
-  be broken in windows that it did not draw.
-* The ECO stage's detailed route works through the whole die in its first
-  two iterations, so each round takes over half an hour on 14 threads
-  however few nets changed. Its port-register rule reads lateness on the late
-  arrival, about 20 ps above sign-off's measure, and swaps more leaf buffers
-  to SLVT than needed.
-* The supply via stacks are trimmed by the ECO stage on the routed database.
-  The power-grid script itself still draws them too large (run 06).
-* The design has 61,546 cells against the planned 50,000 (run 01). The
-  locked `cells` limit is 100,000, although its comment and the requirements
-  give about 50,000; the size check passes under either.
+  that entry's load to the falling edge of the same cycle, with the same
+  data, and the readout credits never read an entry in the cycle it is
+  written, so no sequence at the ports tells it apart. A bench check on the
+  entry registers between the edges catches it on RTL, but sign-off's design
+  check forbids a bench that reaches inside the design, and the mutants run
+  on a flattened netlist where the registers have no name, so no such check
+  was added.
+* The SRAM tap search of the clock tree stage circled between two taps for
+  `u_mrg_4` (86.6 and 32.3 ps of lead) in run 09, and the rule that ends it
+  takes the largest lead it saw, 98.1 ps, which left that macro's input
+  setup at +2.4 ps at SS after the clock tree. The lead nearest the target
+  above the minimum would serve better.
+* Port buffers are added by moving the port onto a new net, so the port's
+  name stays on the net behind the buffer until the finish stage, and the
+  scan simulation renames them in memory before it writes its netlist.
+* The ECO's detailed route works through the whole die in its first
+  iterations, about 18 minutes on 12 threads however few nets changed; the
+  router has no option to limit it to some nets.
+* The DRC deck of `signoff` ran on 90 of the die's 450 windows in run 08, so
+  rules may be broken in windows that it did not draw.
+* The Liberty views carry no on-chip-variation derate and model the
+  functional mode only; their comparison with the block covers the setup,
+  hold and clock-to-output arcs of the west and east ports (run 08's views:
+  seven `out_data` bits 6.5 to 9.4 ps early at FF, since fixed in the ECO by a
+  buffer at each pin driven from afar).
 * The kit's `fakeram_256x128` Liberty gives 1,375.9 um2 of area against
   1,404.5 um2 in its LEF, and its SS and FF RVT `SIMPLE` libraries disagree on
   some XOR, XNOR and half-adder arcs (STA-1111 warnings).
