@@ -5,17 +5,19 @@ Run 09 is the whole flow again from synthesis, from a clean checkout with an
 empty build folder, with the RTL change after the freeze and every class of
 fault that runs 06 to 08 showed fixed in the stage that causes it. The ECO
 stage is left with the residual repair of setup, hold and slew on extracted
-parasitics. ``make signoff NUM_THREADS=12 RECORD=--record`` built it and ran
-the whole sign-off and the own checks.
+parasitics. It was started with ``make signoff NUM_THREADS=12
+RECORD=--record``, which builds every stage and then runs the whole sign-off
+and the own checks.
 
-Run 09 had not reached sign-off when this record was written. It was
-built through detailed route, and the first ECO round was routing; the
-second round, the finish, the views and the whole sign-off run had not run.
-Run 08 stays the last whole sign-off. The run stopped three times on the
-way, each recorded below: at the clock tree (an SRAM lead under 40 ps), at
-the first ECO round (a variable that the running make had not read, since
-its makefiles predated the commit), and in that round's detailed route
-(DRT-1231).
+Run 09 did not reach sign-off. It was built through detailed route with no
+violation, and then its first ECO round failed to route: the router stopped
+on a pin without an access point (DRT-1231), and the route started again in
+the same session ended with 475 violations. The second round, the finish,
+the views and the whole sign-off run did not run, and run 08 stays the last
+whole sign-off. The run stopped four times on the way, each recorded below:
+at the clock tree (an SRAM lead under 40 ps), at the first ECO round (a
+variable that the running make had not read, since its makefiles predated
+the commit), and twice in that round's detailed route.
 
 ==================================  ============  ====================
 Figure                              Run 08        Run 09
@@ -33,8 +35,8 @@ Hold WNS at FF, routed              -1.4 ps       -1.9 ps
 ==================================  ============  ====================
 
 The routed figures are timed on each run's own extraction at the start of
-its first ECO round. Run 08's placement figure is run 05's, whose placement
-it kept.
+its first ECO round. Run 08 kept the placement of run 05 and the route of
+run 06, so its column holds their figures.
 
 Power grid
 ----------
@@ -209,12 +211,29 @@ The second time the round's detailed route stopped in its third iteration::
 
 The pin's net was not one the round had touched; the round's new cells
 stood beside it. The ECO now tees the router's log, takes the wires off the
-nets of the named pin's cell, and routes again, up to four times.
+nets of the named pin's cell, and routes again, up to four times. In run 09
+the second route, in the same session, went 2,649, 959, 939, 489 and then
+475 violations, and stayed at 475 for the remaining 60 iterations::
+
+    [INFO FLW-0103] no access to u_ingest.g_skid\[0\].entry_data\[37\]_reg/D, the nets of
+                    u_ingest.g_skid[0].entry_data[37]_reg are routed again
+    [ERROR FLW-0102] eco route left 475 violations, see build/penghu_agg/reports/6_3_eco_drc.rpt
+
+The first route had gone 2,169 and 486 before it stopped, and the same
+round on run 08's database had gone 2,213, 497, 473, 10, 1 and 0, with the
+router's guide and stubborn-tile passes after the fourth iteration. The
+second route ran optimization passes only, so the router does not start its
+schedule afresh in a session where it has already run. The 475 markers
+(380 metal spacing, 81 shorts, mostly on M1 and M2) are spread over the whole
+die. A route started again must run in a session of its own, from a database
+written after the failed attempt, or the round's new cells must keep a site
+clear of their neighbours' pins when they are legalized, so that no pin
+loses its access.
 
 Not run
 -------
 
 The second ECO round, the finish, GDS, views, the whole ``signoff run``, the
-``--release`` run and the own checks on the routed layout had not run on
-run 09 when this record was written. The DRC deck of the last sign-off run
-drew 90 of the die's 450 windows.
+``--release`` run and the own checks on the routed layout did not run on
+run 09. The DRC deck of the last sign-off run drew 90 of the die's 450
+windows.

@@ -3,28 +3,29 @@ Runs
 
 Each run that decided something has a record beside this table.
 
-=====  =============================  ================  ==========  ==========  ===========  ==========  =====  ============
-Run    Change                         Stage reached     WNS, ps     TNS, ps     Hold, ps     Overflow    DRC    Area, um2
-=====  =============================  ================  ==========  ==========  ===========  ==========  =====  ============
-01     First synthesis                synthesis         +221.6      0           n/a          n/a         n/a    8,258 cells
-02a    Macros upright                 detailed place    +9.8        0           -9.0 (FF)    0 (est.)    n/a    23,528
-02b    Macros upside down             detailed place    +77.2       0           -8.0 (FF)    not run     n/a    23,561
-03     Clock tree, SRAM branch        clock tree        +2.2        0           +9.7 (FF)    not run     n/a    24,182
-04     Global route                   global route      +1.3        0           +2.1 (FF)    0           n/a    24,216
-04     Detailed route                 stopped (pins)    n/a         n/a         n/a          n/a         n/a    n/a
-05     Pins along their layers        placement         +40.4       0           -8.7 (FF)    n/a         n/a    23,549
-05                                    clock tree        +5.6        0           +9.7 (FF)    n/a         n/a    24,163
-05                                    global route      +1.0        0           -36.1 (FF)   0           n/a    24,193
-06     Detailed route, sign-off       sign-off run      -17.2       -44.0       -3.4 (SS)    0           788    24,095
-07     ECO on the routed database     sign-off run      +5.5        0           +0.3 (FF)    0           598    24,113
-08     ECO with supply patches        sign-off run      +4.0        0           -0.25 (FF)   0           0      24,116
-09a    Density 0.70, frozen RTL       global route      +2.6        0           -3.4 (FF)    0           n/a    n/a
-09a    Density 0.55, frozen RTL       global route      +0.5        0           -2.2 (FF)    0           n/a    n/a
-09     Closure, clean checkout        placement         +72.5       0           -6.6 (FF)    n/a         n/a    23,384
-09                                    clock tree        +2.4        0           +9.9 (FF)    n/a         n/a    23,994
-09                                    global route      +7.4        0           +3.1 (FF)    0           n/a    24,029
-09                                    detailed route    +18.6       0           -1.9 (FF)    0           0 (r)  24,029
-=====  =============================  ================  ==========  ==========  ===========  ==========  =====  ============
+=====  =============================  ================  ==========  ==========  ===========  ==========  =======  ============
+Run    Change                         Stage reached     WNS, ps     TNS, ps     Hold, ps     Overflow    DRC      Area, um2
+=====  =============================  ================  ==========  ==========  ===========  ==========  =======  ============
+01     First synthesis                synthesis         +221.6      0           n/a          n/a         n/a      8,258 cells
+02a    Macros upright                 detailed place    +9.8        0           -9.0 (FF)    0 (est.)    n/a      23,528
+02b    Macros upside down             detailed place    +77.2       0           -8.0 (FF)    not run     n/a      23,561
+03     Clock tree, SRAM branch        clock tree        +2.2        0           +9.7 (FF)    not run     n/a      24,182
+04     Global route                   global route      +1.3        0           +2.1 (FF)    0           n/a      24,216
+04     Detailed route                 stopped (pins)    n/a         n/a         n/a          n/a         n/a      n/a
+05     Pins along their layers        placement         +40.4       0           -8.7 (FF)    n/a         n/a      23,549
+05                                    clock tree        +5.6        0           +9.7 (FF)    n/a         n/a      24,163
+05                                    global route      +1.0        0           -36.1 (FF)   0           n/a      24,193
+06     Detailed route, sign-off       sign-off run      -17.2       -44.0       -3.4 (SS)    0           788      24,095
+07     ECO on the routed database     sign-off run      +5.5        0           +0.3 (FF)    0           598      24,113
+08     ECO with supply patches        sign-off run      +4.0        0           -0.25 (FF)   0           0        24,116
+09a    Density 0.70, frozen RTL       global route      +2.6        0           -3.4 (FF)    0           n/a      n/a
+09a    Density 0.55, frozen RTL       global route      +0.5        0           -2.2 (FF)    0           n/a      n/a
+09     Closure, clean checkout        placement         +72.5       0           -6.6 (FF)    n/a         n/a      23,384
+09                                    clock tree        +2.4        0           +9.9 (FF)    n/a         n/a      23,994
+09                                    global route      +7.4        0           +3.1 (FF)    0           n/a      24,029
+09                                    detailed route    +18.6       0           -1.9 (FF)    0           0 (r)    24,029
+09                                    ECO round 1       +18.6       0           +10.0 (FF)   n/a         475 (r)  n/a
+=====  =============================  ================  ==========  ==========  ===========  ==========  =======  ============
 
 WNS and TNS are setup at SS; hold is at FF, with ideal clocks before the
 clock tree and propagated clocks from run 03 on, and the worse of SS and FF
@@ -32,4 +33,5 @@ from run 06 on, where the figures are sign-off's on extracted parasitics.
 DRC counts the markers that sign-off judges, in the windows it ran, and
 (r) the detailed router's own count. Area is cells, taps and macros at that
 stage. The detailed-route row of run 09 is timed on its own extraction at
-the start of the first ECO round.
+the start of the first ECO round, and its ECO row on that round's estimate
+after repair; the round's route failed with 475 violations.

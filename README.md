@@ -18,8 +18,9 @@ That miss stands in `signoff/pending`, so its verdict was `SIGNOFF OPEN`.
 Run 09 rebuilds the tile from a clean checkout with every class of fault of
 runs 06 to 08 fixed at the stage that causes it, and with the merge selects
 replicated after the freeze (`runs/09_closure.rst`). It was routed with no
-violation and +18.6 ps of setup at SS before its ECO, and had not reached
-sign-off when this state was committed.
+violation and +18.6 ps of setup at SS before its ECO, but its first ECO
+round failed to route (a pin without access point, then 475 violations on a
+route started again in the same session), so it did not reach sign-off.
 
 ## Targets and results
 
@@ -163,10 +164,15 @@ waits for run 09 to reach sign-off.
 
 ## Open items
 
-* Run 09 has not reached sign-off. Its first ECO round was routing when this
-  state was committed, so the second round, the finish, the views, the whole
-  `signoff run`, the own checks on the routed layout and the release run are
-  still to run. Run 08's hold miss of 0.25 ps at FF stays in
+* Run 09 did not reach sign-off. Its first ECO round's route stopped on
+  DRT-1231 (`u_ingest.g_skid[0].entry_data[37]_reg/D` without an access
+  point once the round's cells stood beside it), and the route that the ECO
+  started again in the same session stayed at 475 violations, since the
+  router ran optimization passes only. The retry must run in a session of
+  its own, or the round's new cells must keep their neighbours' pins clear
+  when legalized. The second round, the finish, the views, the whole
+  `signoff run`, the own checks on the routed layout and the release run
+  are still to run. Run 08's hold miss of 0.25 ps at FF stays in
   `signoff/pending` until then; run 09 answers it with two ECO rounds, each
   on parasitics extracted from its own start.
 * One mutant survives: the clock of one output-queue gate inverted. It moves
