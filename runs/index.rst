@@ -18,6 +18,7 @@ Run    Change                         Stage reached     WNS, ps     TNS, ps     
 06     Detailed route, sign-off       sign-off run      -17.2       -44.0       -3.4 (SS)    0           788      24,095
 07     ECO on the routed database     sign-off run      +5.5        0           +0.3 (FF)    0           598      24,113
 08     ECO with supply patches        sign-off run      +4.0        0           -0.25 (FF)   0           0        24,116
+08b    Views compared                 hand-off          n/a         n/a         n/a          n/a         n/a      n/a
 09a    Density 0.70, frozen RTL       global route      +2.6        0           -3.4 (FF)    0           n/a      n/a
 09a    Density 0.55, frozen RTL       global route      +0.5        0           -2.2 (FF)    0           n/a      n/a
 09     Closure, clean checkout        placement         +72.5       0           -6.6 (FF)    n/a         n/a      23,384
