@@ -228,7 +228,9 @@ schedule afresh in a session where it has already run. The 475 markers
 die. A route started again must run in a session of its own, from a database
 written after the failed attempt, or the round's new cells must keep a site
 clear of their neighbours' pins when they are legalized, so that no pin
-loses its access.
+loses its access. A detailed route of the failed database in a session of
+its own, on 12 threads, stood at 152 violations at 70% of its first
+iteration when work on this run stopped; it was not carried to the end.
 
 Not run
 -------
