@@ -36,18 +36,18 @@ timing-final: $(BUILD)/reports/final_timing_ss.rpt
 # The router redraws every net whose pins the first round changed, which
 # moves the slack of paths that round never touched. The second round
 # repairs those and routes only if it changed something.
-ECO_INPUTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/port_buffers.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS)
+ECO_INPUTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_round.sh $(SCRIPTS)/port_buffers.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS)
 EXTRACT    = $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS)
 
 $(eval $(call stage,extract_routed,$(BUILD)/6_2_drt_ss.spef,$(EXTRACT) $(BUILD)/6_2_drt.odb,EXTRACT_FROM=6_2_drt $(OPENROAD) $(SCRIPTS)/extract_routed.tcl))
 $(BUILD)/6_2_drt_ff.spef: $(BUILD)/6_2_drt_ss.spef
 
-$(eval $(call stage,eco,$(BUILD)/6_3_eco.odb,$(ECO_INPUTS) $(ECO_EDITS) $(BUILD)/6_2_drt.odb $(BUILD)/6_2_drt_ss.spef $(BUILD)/6_2_drt_ff.spef,ECO_FROM=6_2_drt ECO_TO=6_3_eco $(OPENROAD) $(SCRIPTS)/eco.tcl))
+$(eval $(call stage,eco,$(BUILD)/6_3_eco.odb,$(ECO_INPUTS) $(ECO_EDITS) $(BUILD)/6_2_drt.odb $(BUILD)/6_2_drt_ss.spef $(BUILD)/6_2_drt_ff.spef,ECO_FROM=6_2_drt ECO_TO=6_3_eco bash $(SCRIPTS)/eco_round.sh $(OPENROAD)))
 
 $(eval $(call stage,extract_eco,$(BUILD)/6_3_eco_ss.spef,$(EXTRACT) $(BUILD)/6_3_eco.odb,EXTRACT_FROM=6_3_eco $(OPENROAD) $(SCRIPTS)/extract_routed.tcl))
 $(BUILD)/6_3_eco_ff.spef: $(BUILD)/6_3_eco_ss.spef
 
-$(eval $(call stage,eco_final,$(BUILD)/6_4_eco.odb,$(ECO_INPUTS) $(BUILD)/6_3_eco.odb $(BUILD)/6_3_eco_ss.spef $(BUILD)/6_3_eco_ff.spef,ECO_FROM=6_3_eco ECO_TO=6_4_eco ECO_EDITS= $(OPENROAD) $(SCRIPTS)/eco.tcl))
+$(eval $(call stage,eco_final,$(BUILD)/6_4_eco.odb,$(ECO_INPUTS) $(BUILD)/6_3_eco.odb $(BUILD)/6_3_eco_ss.spef $(BUILD)/6_3_eco_ff.spef,ECO_FROM=6_3_eco ECO_TO=6_4_eco ECO_EDITS= bash $(SCRIPTS)/eco_round.sh $(OPENROAD)))
 
 # fill, netlist, parasitics and constraints
 $(eval $(call stage,finish,$(BUILD)/final.odb,$(SCRIPTS)/finish.tcl $(SCRIPTS)/port_names.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS) $(BUILD)/6_4_eco.odb,$(OPENROAD) $(SCRIPTS)/finish.tcl))

@@ -128,6 +128,9 @@ lappend summary [slack_summary repaired]
 puts [join $summary "\n"]
 
 # Unchanged cells are locked, so that only new and resized cells move.
+# Each of those keeps a site clear on either side: in run 09's first round
+# the router found no access to the pin of a register that a new cell
+# abutted (DRT-1231).
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -138,6 +141,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+}
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
 }
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
 foreach inst $locked {
@@ -171,67 +177,18 @@ dict for {name net} $touched {
 global_route -end_incremental -congestion_report_file $reports/$::env(ECO_TO)_congestion.rpt
 utl::info FLW 101 "eco: [llength $changed] cells new or changed, [dict size $touched] nets rerouted"
 
-# detailed route
-# The router has no option to work on some nets only, so a round that
-# changed nothing skips it.
-# The router can stop on a pin it finds no access to (DRT-1231), on a net
-# the round never touched, once new cells stand beside it. The nets of that
-# pin's cell lose their wires too, and the route starts again.
-proc route_eco {reports} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {
-      detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERS) -output_drc $reports/$::env(ECO_TO)_drc.rpt -verbose 1
-    } message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      return
-    }
-    if {$attempt == 4 || ![regexp {Pin (\S+) does not have access point} $log -> pin]} {
-      error $message
-    }
-    set name [string map {\\ {}} [file dirname $pin]]
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [file dirname $pin]]
-    }
-    if {$inst eq "NULL"} {
-      error "$message: no instance $name"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    utl::info FLW 103 "no access to $pin, the nets of $name are routed again"
-  }
-}
-
-set markers 0
-if {[dict size $touched]} {
-  route_eco $reports
-  set stream [open $reports/$::env(ECO_TO)_drc.rpt]
-  while {[gets $stream line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr markers
-    }
-  }
-  close $stream
-}
-
-global_connect
-check_placement -verbose
-
-if {$markers > 0 || ![design_is_routed -verbose]} {
-  write_db $::env(BUILD)/$::env(ECO_TO)_failed.odb
-  utl::error FLW 102 "eco route left $markers violations, see $reports/$::env(ECO_TO)_drc.rpt"
-}
-
 set stream [open $reports/$::env(ECO_TO).rpt w]
 puts $stream [join $summary "\n"]
-puts $stream "[llength $changed] cells new or changed, [dict size $touched] nets rerouted, $markers router violations"
+puts $stream "[llength $changed] cells new or changed, [dict size $touched] nets rerouted"
 close $stream
 
-write_db $::env(BUILD)/$::env(ECO_TO).odb
+# The detailed route runs in sessions of its own (eco_route.tcl). A round
+# that changed nothing needs none, since the router has no option to work on
+# some nets only.
+if {[dict size $touched]} {
+  write_db $::env(BUILD)/$::env(ECO_TO)_placed.odb
+} else {
+  global_connect
+  check_placement -verbose
+  write_db $::env(BUILD)/$::env(ECO_TO).odb
+}

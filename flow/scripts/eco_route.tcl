@@ -1,0 +1,78 @@
+set_thread_count $::env(NUM_THREADS)
+
+# Detailed route of an ECO round, in a session of its own on the database
+# that eco.tcl wrote after legalization and incremental global route.
+# The router can stop on a pin it finds no access to (DRT-1231), on a net
+# the round never touched, once new cells stand beside it. In run 09's first
+# round a retry in the same session kept the failed route's state and stayed
+# at 475 violations, so the retry starts from the written database in a new
+# session: the pin is added to the stuck list, this session exits with 3,
+# and eco_round.sh starts the next one, which removes the wires of every
+# net on each listed pin's cell before it routes.
+read_db $::env(BUILD)/$::env(ECO_TO)_placed.odb
+set block [ord::get_db_block]
+set reports $::env(BUILD)/reports
+set stuck_file $::env(BUILD)/$::env(ECO_TO)_stuck.txt
+set_routing_layers -signal $::env(ROUTE_LAYERS) -clock $::env(CLOCK_ROUTE_LAYERS)
+
+set stuck {}
+if {[file exists $stuck_file]} {
+  set stream [open $stuck_file]
+  set stuck [split [string trim [read $stream]] "\n"]
+  close $stream
+}
+foreach pin $stuck {
+  set name [string map {\\ {}} [file dirname $pin]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 104 "no instance $name for the stuck pin $pin"
+  }
+  set cleared {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend cleared [$net getName]
+    }
+  }
+  utl::info FLW 103 "no access to $pin in an earlier session, wires removed from [join $cleared]"
+}
+
+utl::teeStringBegin
+set failed [catch {
+  detailed_route -droute_end_iter $::env(DETAILED_ROUTE_ITERS) -output_drc $reports/$::env(ECO_TO)_drc.rpt -verbose 1
+} message]
+set log [utl::teeStringEnd]
+if {$failed} {
+  if {[regexp {Pin (\S+) does not have access point} $log -> pin]} {
+    set stream [open $stuck_file a]
+    puts $stream $pin
+    close $stream
+    utl::warn FLW 105 "detailed route stopped on $pin without access point, next session routes it again"
+    exit 3
+  }
+  error $message
+}
+
+set markers 0
+set stream [open $reports/$::env(ECO_TO)_drc.rpt]
+while {[gets $stream line] >= 0} {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr markers
+  }
+}
+close $stream
+
+global_connect
+check_placement -verbose
+
+if {$markers > 0 || ![design_is_routed -verbose]} {
+  write_db $::env(BUILD)/$::env(ECO_TO)_failed.odb
+  utl::error FLW 102 "eco route left $markers violations, see $reports/$::env(ECO_TO)_drc.rpt"
+}
+
+set stream [open $reports/$::env(ECO_TO).rpt a]
+puts $stream "$markers router violations after [expr {[llength $stuck] + 1}] route sessions"
+close $stream
+
+write_db $::env(BUILD)/$::env(ECO_TO).odb
