@@ -7,8 +7,8 @@ set_thread_count $::env(NUM_THREADS)
 # round a retry in the same session kept the failed route's state and stayed
 # at 475 violations, so the retry starts from the written database in a new
 # session: the pin is added to the stuck list, this session exits with 3,
-# and eco_round.sh starts the next one, which removes the wires of every
-# net on each listed pin's cell before it routes.
+# and eco_round.sh starts the next one, which removes the wires of the nets
+# on each listed pin's cell and its neighbours before it routes.
 read_db $::env(BUILD)/$::env(ECO_TO)_placed.odb
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
@@ -21,21 +21,41 @@ if {[file exists $stuck_file]} {
   set stuck [split [string trim [read $stream]] "\n"]
   close $stream
 }
+# The cell is looked up by its name as the router prints it, and with the
+# escapes taken off. Its own nets lose their wires, and so do the signal nets
+# of the cells beside it (one row up and down, 1 um either side), so that
+# the router has room to reach the pin.
+set reach [expr {round(1.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
 foreach pin $stuck {
-  set name [string map {\\ {}} [file dirname $pin]]
-  set inst [$block findInst $name]
+  set inst [$block findInst [file dirname $pin]]
   if {$inst eq "NULL"} {
-    utl::error FLW 104 "no instance $name for the stuck pin $pin"
+    set inst [$block findInst [string map {\\ {}} [file dirname $pin]]]
   }
+  if {$inst eq "NULL"} {
+    utl::error FLW 104 "no instance for the stuck pin $pin"
+  }
+  set box [$inst getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
   set cleared {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+  foreach other [$block getInsts] {
+    set near [$other getBBox]
+    if {$other ne $inst && ([$near xMax] < [$box xMin] - $reach || [$near xMin] > [$box xMax] + $reach
+                            || [$near yMax] < [$box yMin] - $height || [$near yMin] > [$box yMax] + $height)} {
+      continue
+    }
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+        continue
+      }
+      if {$other ne $inst && [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
       odb::dbWire_destroy [$net getWire]
       lappend cleared [$net getName]
     }
   }
-  utl::info FLW 103 "no access to $pin in an earlier session, wires removed from [join $cleared]"
+  utl::info FLW 103 "no access to $pin in an earlier session, wires removed from [llength $cleared] nets: [join $cleared]"
 }
 
 utl::teeStringBegin
