@@ -10,11 +10,12 @@ edge of the core, and the logic fills the band below them. Signals are routed
 on M1 to M7. The supply mesh is on M8 and M9, and the block is fed through
 vertical M9 straps.
 
-Every figure is from run 08, the last complete sign-off run, unless another
-run is named beside it. The SRAM macro has a typical view only, so every
+Every figure is from run 09 unless another run is named beside it. Run 09
+is the release run (release 1.0, commit 33b56c4) and ended ``SIGNOFF PASS``.
+Figures that run 09 did not measure are kept from run 08, the sign-off run
+before it, and name that run. The SRAM macro has a typical view only, so every
 figure that rests on it (a path through a macro, power, IR drop) is an
-estimate and is marked as one. Run 08 ended ``SIGNOFF OPEN``, with one hold
-miss of 0.25 ps at FF (see Open items).
+estimate and is marked as one.
 
 Views
 -----
@@ -37,9 +38,9 @@ Layout                 penghu_agg.gds         Routed and filled layout with the 
                                               the kit has no layout for the macro.
 Abstract               penghu_agg.lef         ``CLASS BLOCK``, pins and supply pins as
                                               drawn, M1 to M9 obstructed over the die
-Timing, slow           penghu_agg_ss.lib      Functional mode at SS, derates included. Its
-                                              area attribute (23,828 um2) is not the die
-                                              area (43,423 um2).
+Timing, slow           penghu_agg_ss.lib      Functional mode at SS, without the tile's
+                                              5% derates. Its area attribute (23,669 um2)
+                                              is not the die area (43,423 um2).
 Timing, fast           penghu_agg_ff.lib      Functional mode at FF
 Netlist                penghu_agg.v           Routed netlist with the clock tree and scan
                                               chains, without fill
@@ -165,32 +166,37 @@ branch of their own, a BUFx8 below each macro fed by a BUFx12 that taps the
 register tree. Each tap was chosen so that the macro's clock leads its latest
 launching register at FF by 50 to 65 ps, and by 40 ps at the least. The top
 sees only the pin. For the top, the tile is a clock sink whose insertion delay
-is the mean clock arrival over its 11,356 flops.
+is the mean clock arrival over its 11,364 flops.
 
 ===================================  ==============================================  ===
 Item                                 Value                                           Run
 ===================================  ==============================================  ===
 Pin                                  ``clk``, south edge, M7, x = 122.576 um
-Pin capacitance                      9.2 fF at SS, 9.7 fF at FF                      08
+Pin capacitance                      11.6 fF at SS, 12.1 fF at FF                    09
 Driver assumed at every input        BUFx2_ASAP7_75t_R
 Period                               1.0 ns in ``func``, 10.0 ns in ``shift``
 Uncertainty                          30 ps setup, 8 ps hold, in both modes
 Derate                               5% early and late on cells and nets, 10% on
                                      the SRAM arcs
-Mean register clock arrival          367.4 ps at SS, 269.8 ps at TT, 214.9 ps at     08
+Mean register clock arrival          370.0 ps at SS, 270.7 ps at TT, 214.6 ps at     09
                                      FF
-Clock-tree path in the views         180.7 to 388.1 ps at SS, 112.4 to 248.4 ps at   08
+Clock-tree path in the views         133.6 to 372.7 ps at SS, 86.4 to 252.6 ps at    09
                                      FF, least to greatest on the rising edge
-Port registers against the mean      49.8 ps at SS, 46.4 ps at TT, 45.4 ps at FF,    08
-                                     worst of 1,315 (``u_output.out_valid_reg``),
-                                     limit 50 ps
-Clock slew at register pins, worst   33.6 ps at TT, limit 60 ps                      08
-SRAM clock lead at FF                51.5 to 73.2 ps, least 40 ps                    08
+Port registers against the mean      42.2 ps at SS, 28.6 ps at TT, 20.9 ps at FF,    09
+                                     worst of 1,315, limit 50 ps
+Clock slew at register pins, worst   46.5 ps at TT (``u_window.access_half_reg``),   09
+                                     limit 60 ps
+SRAM clock lead at FF                53.3 to 105.9 ps, least 40 ps                   09
 ===================================  ==============================================  ===
+
+The port register furthest from the mean is
+``u_lanes.g_group[0].g_lane[5].u_lane.sum[19]_reg`` at every corner.
 
 ``make sram-lead`` measures the lead on the routed layout with the FF
 parasitics, and fails under 40 ps. The lead protects hold on the SRAM inputs,
-and hold at FF on every macro input passes in run 08 (estimate).
+and hold at FF on every macro input passes in run 09 (estimate). The check
+binds the lead over each macro's latest launching register. Over the
+earliest one the lead is 30.6 to 68.9 ps in run 09.
 
 The 30 ps setup and 8 ps hold uncertainty is what the tile was closed with,
 on internal and port paths alike. Jitter of the chip's clock beyond that
@@ -242,7 +248,7 @@ Port timing
 The tile was closed to the budgets below, which are the time left outside the
 tile on each port. Every budget is measured from the clock edge at the
 register whose arrival is nearest the tile's mean register clock arrival
-(367.4 ps after the pin at SS in run 08). The top's registers at the tile's
+(370.0 ps after the pin at SS in run 09). The top's registers at the tile's
 ports are therefore expected at the same arrival, and any skew against it
 comes out of the top's side of the budget. The minimum delays of 0 ps mean
 that input data must not change before that edge and that the top's capture
@@ -268,9 +274,10 @@ must hold it at 0 whenever the tile runs at 1.0 GHz.
 
 Every port is registered inside the tile, and the views hold no
 combinational arc through it. Every input enters a buffer at its pin, and
-every output is driven by a buffer or an inverter (``INVx1_ASAP7_75t_R`` on
-``out_valid`` and most of ``out_data``). The views give each output's delay
-against its load.
+every output is driven by a buffer or an inverter. In the final netlist of
+run 09, ``INVx1_ASAP7_75t_R`` drives 216 of the 256 ``out_data`` bits, and
+``BUFx2_ASAP7_75t_L`` drives the other 40, ``out_valid`` and ``in_ready``.
+The views give each output's delay against its load.
 
 =====================  ===================================================
 Port                   Register in the final netlist
@@ -303,43 +310,51 @@ Every flop is a scan flop (``SDFHx1``), stitched after placement into 16
 chains from ``scan_in[i]`` to ``scan_out[i]`` in placement order. The scan
 flop has only an inverted output and the chains hold no other inverter, so a
 chain of odd length inverts. The lengths were counted in the final netlist
-of run 08, and the scan shift simulation of run 08 shifted every chain of the
+of run 09, and the scan shift simulation of run 09 shifted every chain of the
 placed netlist with no wrong bit.
 
 =====  ======================  ======================  =====  ============
 Chain  ``scan_in``, x in um    ``scan_out``, x in um   Flops  Output
 =====  ======================  ======================  =====  ============
-0      106.236 (M5)            107.216 (M7)            709    Inverted
+0      106.236 (M5)            107.216 (M7)            710    Not inverted
 1      108.156 (M5)            109.136 (M7)            710    Not inverted
-2      110.076 (M5)            111.056 (M7)            710    Not inverted
+2      110.076 (M5)            111.056 (M7)            711    Inverted
 3      111.996 (M5)            112.976 (M7)            710    Not inverted
-4      113.916 (M5)            114.896 (M7)            709    Inverted
+4      113.916 (M5)            114.896 (M7)            710    Not inverted
 5      115.836 (M5)            116.816 (M7)            710    Not inverted
 6      117.756 (M5)            118.736 (M7)            710    Not inverted
-7      119.676 (M5)            120.656 (M7)            710    Not inverted
-8      124.496 (M7)            125.436 (M5)            709    Inverted
+7      119.676 (M5)            120.656 (M7)            711    Inverted
+8      124.496 (M7)            125.436 (M5)            710    Not inverted
 9      126.416 (M7)            127.356 (M5)            710    Not inverted
 10     128.336 (M7)            129.276 (M5)            710    Not inverted
-11     130.256 (M7)            131.196 (M5)            710    Not inverted
-12     132.176 (M7)            133.116 (M5)            709    Inverted
+11     130.256 (M7)            131.196 (M5)            711    Inverted
+12     132.176 (M7)            133.116 (M5)            710    Not inverted
 13     134.096 (M7)            135.036 (M5)            710    Not inverted
 14     136.016 (M7)            136.956 (M5)            710    Not inverted
-15     137.936 (M7)            138.876 (M5)            710    Not inverted
+15     137.936 (M7)            138.876 (M5)            711    Inverted
 =====  ======================  ======================  =====  ============
 
-The chains hold 11,356 flops in all. They shift at up to 100 MHz on ``clk``
-with ``scan_en`` high. ``scan_en`` drives the scan enable of all 11,356 flops
-and the test enable of all 33 clock gates through 1,108 buffers (final
-netlist, run 08), so every gate is open while it is high.
+The chains hold 11,364 flops in all. They shift at up to 100 MHz on ``clk``
+with ``scan_en`` high. ``scan_en`` drives the scan enable of all 11,364 flops
+and the test enable of all 33 clock gates through a tree of 216 buffers
+(final netlist, run 09), so every gate is open while it is high.
 
 The shift constraints leave ``scan_en`` free. Shift, capture and the enable
 network to every scan enable and clock-gate test enable are therefore timed at
 the 10 ns test clock, and ``scan_en`` takes the south edge's budget like
 ``scan_in`` (5,000 ps maximum, 0 ps minimum). Capture is timed only at 10 ns,
-and no at-speed capture is signed off. Run 08 was signed off with an earlier
-form of these constraints, which held ``scan_en`` high, so its shift figures
-(setup +4.61 ns at SS, hold as in the functional mode) do not cover the enable
-network or capture.
+and no at-speed capture is signed off. Run 09 was signed off with these
+constraints.
+
+=====  ======  ========  ======================================================  ===
+Check  Corner  Slack     Worst path in the shift mode                            Run
+=====  ======  ========  ======================================================  ===
+Setup  SS      +2.66 ns  ``scan_en`` to ``u_window.gather_row[202]_reg/SE``      09
+Hold   FF      +9.7 ps   ``u_window.gather_row[217]_reg/QN`` to                  09
+                         ``u_lanes.g_group[3].g_lane[3].element[1]_reg/D``
+=====  ======  ========  ======================================================  ===
+
+The hold path is the functional mode's worst hold path as well.
 
 Shifting overwrites every flop, the reset and port flops included, so
 ``in_ready`` and ``out_valid`` toggle with the shifted data. The top must
@@ -358,15 +373,15 @@ gives.
 ===============================================  ==========  ===
 Part                                             Power, mW   Run
 ===============================================  ==========  ===
-Clock network                                    4.8         08
-Sequential cells                                 6.6         08
-Combinational cells                              12.5        08
-SRAMs, from their Liberty view (estimate)        29.2        08
-SRAMs, assumed 3 mW each                         30.0        08
-Total (estimate)                                 83.1        08
+Clock network                                    4.6         09
+Sequential cells                                 6.6         09
+Combinational cells                              12.7        09
+SRAMs, from their Liberty view (estimate)        29.1        09
+SRAMs, assumed 3 mW each                         30.0        09
+Total (estimate)                                 83.0        09
 ===============================================  ==========  ===
 
-The total is 1,971 nJ over the run, or about 119 mA from the 0.70 V supply on
+The total is 1,970 nJ over the run, or about 119 mA from the 0.70 V supply on
 average (estimate).
 
 Static drop is taken at TT with that power, each rail fed at the supply
@@ -376,8 +391,9 @@ rail.
 ====  ===================  ================================================  ===
 Rail  Worst drop           Where, um                                         Run
 ====  ===================  ================================================  ===
-VDD   0.40% (2.79 mV)      ``u_window.u_win_a_hi.u_macro``, (69.27, 133.03)  08
-VSS   0.42% (2.93 mV)      ``u_merge.u_mrg_0.u_macro``, (110.69, 133.03)     08
+VDD   0.40% (2.79 mV)      ``u_window.u_win_a_hi.u_macro``, (69.27, 133.03)  09
+VSS   0.44% (3.05 mV)      ``clkbuf_2_1_0_u_lanes.g_group[2].element_clk``,  09
+                           (52.65, 88.02)
 ====  ===================  ================================================  ===
 
 Both figures are estimates. The drop of the top's grid up to the M9 straps
@@ -396,35 +412,34 @@ Open items
    * - Item
      - Figure
      - Cause
-   * - Hold at FF, both modes
-     - -0.25 ps on ``u_merge.read_row[761]_reg/QN`` to
-       ``u_merge.read_row[135]_reg/SI`` (run 08)
-     - The ECO changed another load of the launching flop's net, and the
-       router drew the SI branch again, 10 ps shorter. The flow now runs two
-       ECO rounds, each on parasitics extracted from its own start (run 09,
-       not yet signed off). The miss is listed as pending.
-   * - ``scan_en`` in the shift mode
-     - Shift setup +4.61 ns at SS with ``scan_en`` held high (run 08)
-     - Run 08 held ``scan_en`` high in the shift mode. The constraints now
-       leave it free, and no sign-off run has timed them yet.
    * - SRAM timing and power views
-     - Every path through a macro, the 83.1 mW and the 0.42% (run 08)
+     - Every path through a macro, the 83.0 mW and the 0.44% (run 09)
      - The kit's macro has a typical view only, with a 10% derate in place of
        SS and FF views.
-   * - SRAM clock lead on the routed layout
-     - 51.5 to 73.2 ps at FF (``make sram-lead`` on run 08's database)
-     - Passes the 40 ps minimum. Run 09's own figure is not yet measured.
    * - DRC coverage
-     - 0 markers judged in the 90 of 450 windows drawn (run 08)
+     - 0 markers judged in the 90 of 450 windows drawn (run 09)
      - The sign-off deck draws 90 windows, so rules may be broken in the
        others.
    * - SRAM layout
-     - Ten empty cells in the GDS (run 08)
+     - Ten empty cells in the GDS (run 09)
      - The kit has no layout for the macro. DRC and LVS took it as a black box
        of its LEF pins.
+   * - Liberty views, shift mode
+     - No arcs on ``scan_en`` and no shift timing in the views (run 09)
+     - The views are written from the functional constraints, which hold
+       ``scan_en`` at 0. Shift is covered by the tile's sign-off in the shift
+       mode only.
+   * - Liberty views, derates
+     - Arcs 21 to 27 ps shorter than the block's derated timing at SS, 12 to
+       16 ps at FF (run 09)
+     - ``write_timing_model`` leaves the 5% derates out, so the views carry
+       the tile's nominal timing. The top must add its own derate on the
+       views' arcs.
    * - View comparison
-     - Seven ``out_data`` bits (220 to 239) 6.5 to 9.4 ps early at FF in the
-       views of run 08, all other arcs and the LEF matching
-     - Their last buffer stands 55 to 66 um from the pin, a wire that the view
-       models as load only. The ECO of run 09 buffers every output driven
-       from more than 15 um away at its pin.
+     - Every compared arc within 2 ps of the block in run 09 (worst
+       ``out_data[50]`` clock-to-output, 1.8 ps early), the LEF matching the
+       database and the GDS
+     - The ECO of run 09 buffers every output driven from more than 15 um
+       away at its pin (40 ``out_data`` bits and ``in_ready``), which removed
+       run 08's 6.5 to 9.4 ps on seven ``out_data`` bits. Only the west and
+       east ports' setup, hold and clock-to-output arcs are compared.

@@ -26,6 +26,10 @@ Run    Change                         Stage reached     WNS, ps     TNS, ps     
 09                                    global route      +7.4        0           +3.1 (FF)    0           n/a      24,029
 09                                    detailed route    +18.6       0           -1.9 (FF)    0           0 (r)    24,029
 09                                    ECO round 1       +18.6       0           +10.0 (FF)   n/a         475 (r)  n/a
+09                                    ECO round 1 (s)   +18.6       0           +10.0 (FF)   n/a         0 (r)    n/a
+09                                    ECO round 2       +15.2       0           +10.0 (FF)   n/a         0 (r)    n/a
+09     Release 1.0                    sign-off run      +14.9       0           +9.7 (FF)    0           0        23,957
+09b    Views of the release           hand-off          n/a         n/a         n/a          n/a         n/a      n/a
 =====  =============================  ================  ==========  ==========  ===========  ==========  =======  ============
 
 WNS and TNS are setup at SS; hold is at FF, with ideal clocks before the
@@ -34,5 +38,7 @@ from run 06 on, where the figures are sign-off's on extracted parasitics.
 DRC counts the markers that sign-off judges, in the windows it ran, and
 (r) the detailed router's own count. Area is cells, taps and macros at that
 stage. The detailed-route row of run 09 is timed on its own extraction at
-the start of the first ECO round, and its ECO row on that round's estimate
-after repair; the round's route failed with 475 violations.
+the start of the first ECO round, and its ECO rows on each round's estimate
+after repair. The first round's route failed with 475 violations in the
+same session; (s) is the same round routed in sessions of its own (commit
+``33b56c4``), which the release run used.

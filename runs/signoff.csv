@@ -2,15 +2,15 @@ name,figure,value
 penghu_agg,bench_cycles,23652
 penghu_agg,bench_macs_per_cycle,31.27
 penghu_agg,bench_macs_per_cycle_d64,30.62
-penghu_agg,cell_area_um2,10071.4
+penghu_agg,cell_area_um2,9912.68
 penghu_agg,core_area_um2,41617.2
 penghu_agg,die_area_um2,43422.7
 penghu_agg,excepted_endpoints,0
-penghu_agg,exceptions,2
-penghu_agg,hold_slack_ns,-0.000246
+penghu_agg,exceptions,1
+penghu_agg,hold_slack_ns,0.009715
 penghu_agg,period_ns,1
-penghu_agg,power_mw,83.0774
-penghu_agg,setup_slack_ns,0.004013
-penghu_agg,synth_cells,61546
-penghu_agg,timed_endpoints,48798
-penghu_agg,wire_length_um,662964
+penghu_agg,power_mw,83.0107
+penghu_agg,setup_slack_ns,0.01485
+penghu_agg,synth_cells,61487
+penghu_agg,timed_endpoints,60227
+penghu_agg,wire_length_um,654574
