@@ -9,15 +9,16 @@ parasitics. It was started with ``make signoff NUM_THREADS=12
 RECORD=--record``, which builds every stage and then runs the whole sign-off
 and the own checks.
 
-Run 09 did not reach sign-off. It was built through detailed route with no
-violation, and then its first ECO round failed to route: the router stopped
-on a pin without an access point (DRT-1231), and the route started again in
-the same session ended with 475 violations. The second round, the finish,
-the views and the whole sign-off run did not run, and run 08 stays the last
-whole sign-off. The run stopped four times on the way, each recorded below:
-at the clock tree (an SRAM lead under 40 ps), at the first ECO round (a
-variable that the running make had not read, since its makefiles predated
-the commit), and twice in that round's detailed route.
+Run 09 reached ``SIGNOFF PASS`` at commit ``33b56c4``, the release commit.
+It was built through detailed route with no violation; its first ECO round
+stopped on a pin without an access point (DRT-1231), and after two changes
+to the ECO stage (commits ``e8201ba`` and ``33b56c4``) both rounds routed
+to no violation, each in the third of its route sessions. The run stopped
+five times on the way, each recorded below: at the clock tree (an SRAM lead
+under 40 ps), at the first ECO round (a variable that the running make had
+not read, since its makefiles predated the commit), and three times in that
+round's detailed route. The stages through detailed route were kept
+across the stops, since their inputs were unchanged by content.
 
 ==================================  ============  ====================
 Figure                              Run 08        Run 09
@@ -32,6 +33,11 @@ Detailed route                      1 h 52 min,   1 h 10 min,
 Router violations, first iteration  22,307        22,682
 Setup WNS at SS, routed             -17.2 ps      +18.6 ps
 Hold WNS at FF, routed              -1.4 ps       -1.9 ps
+Setup WNS at SS, sign-off           +4.0 ps       +14.9 ps
+Hold WNS at FF, sign-off            -0.25 ps      +9.7 ps
+Port-register skew, sign-off (SS)   49.8 ps       42.2 ps
+Clock pin slew, sign-off (TT)       33.6 ps       46.5 ps
+Verdict                             OPEN          PASS
 ==================================  ============  ====================
 
 The routed figures are timed on each run's own extraction at the start of
@@ -225,17 +231,163 @@ router's guide and stubborn-tile passes after the fourth iteration. The
 second route ran optimization passes only, so the router does not start its
 schedule afresh in a session where it has already run. The 475 markers
 (380 metal spacing, 81 shorts, mostly on M1 and M2) are spread over the whole
-die. A route started again must run in a session of its own, from a database
-written after the failed attempt, or the round's new cells must keep a site
-clear of their neighbours' pins when they are legalized, so that no pin
-loses its access. A detailed route of the failed database in a session of
-its own, on 12 threads, stood at 152 violations at 70% of its first
-iteration when work on this run stopped; it was not carried to the end.
+die. A detailed route of the failed database in a session of its own, on 12
+threads, stood at 152 violations at 70% of its first iteration when it was
+stopped.
+
+Commit ``e8201ba`` split the round: ``eco.tcl`` ends after legalization and
+incremental global route and writes ``6_3_eco_placed.odb``;
+``eco_route.tcl`` routes that database in a session of its own, and
+``eco_round.sh`` starts a new session for each pin the router stops on, at
+most four, with the stuck pins listed in a file. The round's new and resized
+cells were also given one site of padding on either side when legalized.
+The first session stopped on the same pin at the same point (2,334 and 487
+violations, then DRT-1231 in the third iteration), so the padding did not
+reach the cause: none of the round's cells stands within a row of that
+register. The second session then stopped on the lookup of the stuck
+cell, which the database holds by its name with the escapes::
+
+    [ERROR FLW-0104] no instance u_ingest.g_skid[0].entry_data[37]_reg for the stuck pin ...
+
+Commit ``33b56c4`` looks the cell up by the name as the router prints it,
+and takes the wires off its own nets and the signal nets of the cells within
+a row and 1 um of it. The round then needed three sessions::
+
+    session 1   2,334   487   DRT-1231 on u_ingest.g_skid[0].entry_data[37]_reg/D
+    session 2   2,345   486   DRT-1231 on u_output.out_data[61]_reg/SE         (20 nets cleared)
+    session 3   2,525   500   458   3   0                                      (33 more nets cleared)
+
+    0 router violations after 3 route sessions
+
+The third session took 38 minutes and 30.1 GB at its peak; each stopped
+session took about 30 minutes to reach its stop. In the router's source
+the error is raised when none of a pin's access points lies inside the
+route box of the worker that holds the pin's net, and the third iteration is
+the first that rips up every net of a worker, including nets the round did
+not touch. A pin access run on the round's placed database (``pin_access``,
+3 threads, 11.5 minutes) found an access point for every pin (``#stdCellPinNoAp
+= 0``), and only two preferred access points differed from those the first
+route had stored, both on new cells without wires, so a stale access point
+is not the cause either. Why the two pins had none inside their worker's box
+was not found; the session retry is what the flow relies on, and each stuck
+pin costs a session of about 30 minutes.
+
+Second ECO round
+----------------
+
+The second round started from the first round's database with parasitics
+extracted from it. The first round's reroute had moved FF hold from its
++10.0 ps estimate to -3.7 ps, the class of run 08's miss, and the second
+round repaired it::
+
+    before   setup at SS    15.2 ps (tns 0.0), hold at SS  10.7 ps, at FF  -3.7 ps (tns -3.7), 0 slew misses
+    repaired setup at SS    15.2 ps (tns 0.0), hold at SS  10.7 ps, at FF  10.0 ps (tns  0.0), 0 slew misses
+    16 cells new or changed, 31 nets rerouted
+    0 router violations after 3 route sessions
+
+Its route stopped twice on DRT-1231, on ``u_ingest.g_skid[0].entry_data[47]_reg/SI``
+and ``u_ingest.g_skid[0].entry_data[38]_reg/SI`` (47 and 60 nets cleared),
+and the third session went 595, 245, 249, 2 and 0. Three of the four stuck
+pins of the two rounds are scan flops of the first ingest skid entry near
+the west edge, and the fourth an output register near the east edge.
+
+Sign-off
+--------
+
+``make signoff`` ran the whole ``signoff run`` on the final database
+(``build/penghu_agg/signoff/full``, 1,042 s on 12 threads)::
+
+    SIGNOFF PASS penghu_agg: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    figures: synth_cells=61487 die_area_um2=43423 cell_area_um2=9912.7 wire_length_um=6.5457e+05
+             power_mw=83.011 period_ns=1 setup_slack_ns=0.01485 hold_slack_ns=0.009715
+
+The lock check is not applicable in the run's checkout, which lies outside
+the project's workspace; CI compares the lock. The five worst paths of the
+sign-off timing (``scripts/worst_paths.py`` on ``timing/MODE/CORNER``)::
+
+    setup at SS, func
+      +14.8  u_merge.m2_from_m4[2]_reg -> u_merge.m3_sum[694]_reg
+      +18.6  u_lanes.g_group[1].broadcast_weight[1]_reg -> u_lanes.g_group[1].g_lane[5].u_lane.product[14]_reg
+      +23.2  u_lanes.g_group[2].product_first_reg -> u_lanes.g_group[2].g_lane[7].u_lane.sum[18]_reg
+      +23.8  u_lanes.g_group[2].product_first_reg -> u_lanes.g_group[2].g_lane[7].u_lane.sum[22]_reg
+      +26.1  u_merge.m2_from_m4[2]_reg -> u_merge.m3_sum[669]_reg
+    hold at FF, func and shift alike
+      +9.7   u_window.gather_row[217]_reg -> u_lanes.g_group[3].g_lane[3].element[1]_reg
+      +10.0  u_merge.read_row[525]_reg -> u_merge.read_row[405]_reg
+      +10.0  u_merge.u_flush_queue.entry_1_sum[364]_reg -> u_merge.u_flush_queue.entry_1_sum[388]_reg
+      +10.0  u_merge.m3_sum[573]_reg -> u_merge.m3_sum[567]_reg
+      +10.0  u_ingest.g_entry[3].entry_edges[62]_reg -> u_ingest.g_entry[3].entry_edges[68]_reg
+    setup at SS, shift
+      +2,660.8  scan_en -> u_window.gather_row[202]_reg   (the enable at the 10 ns shift clock)
+
+The worst setup path is again a replicated merge select, ``m2_from_m4[2]``,
+whose copy drives one macro pair's share of the 768 sum bits; it went from
++27.7 ps before the ECO to +14.8 ps after both rounds rerouted nets around
+it. The weight broadcast into the multipliers follows at +18.6 ps, unchanged
+by the ECO. The hold paths are register-to-register hops that the ECO
+rounds repaired to their 10 ps margin; the worst, +9.7 ps, is a window row
+bit into a lane's element register, 0.3 ps under the margin after the
+second round's reroute and sign-off's own extraction. Both modes show the same hold paths, since the shift mode
+times the same capture edges with ``scan_en`` free.
+
+Other figures of the run: hold +11.5 ps at SS and +16.0 ps at TT; setup
++238.1 ps at TT and +287.7 ps at FF; port-register skew 42.2 ps at SS
+(``u_lanes.g_group[0].g_lane[5].u_lane.sum[19]_reg``, limit 50), 28.6 ps at TT
+and 20.9 ps at FF; worst clock pin slew 46.5 ps at TT
+(``u_window.access_half_reg``); static drop 0.40% on VDD and 0.44% on VSS
+(estimate); 83.0 mW on the workload, 59.1 mW of it in the SRAMs (estimate);
+68,110 cells placed, 9,912.7 um2 of cells, 654,574 um of wire and 754,640
+vias; no router violation; ``drc`` found no marker beyond a stock block's
+in the 90 of 450 windows it drew.
+
+Own checks
+----------
+
+Each own check of ``make signoff`` ran after the sign-off run, each with
+its self-test on a spoiled input:
+
+====================  =========================================================  ============================
+Check                 Result                                                     Self-test
+====================  =========================================================  ============================
+check-floorplan       0 misses, 11,364 scan flops, 16.9% SLVT of 61,742 cells    pin moved north, 100% SLVT
+                      placed                                                     and a third defect caught
+scan-sim              16 chains of 710 or 711 flops, every bit shifted in and    swapped scan inputs and a
+                      out, every clock gate open while shifting                  gate's enable caught
+reset-x-sim           396 cycles, ``in_ready`` and ``out_valid`` never unknown   missing reset of
+                      after reset, 13 of 13 result beats known                   ``out_valid`` caught
+timing-final          every enable path met in both modes at SS and FF           400 ps clock caught
+                      (``runs/09_enable_paths.rst``)
+sram-lead             least lead over the latest launching register 53.3 ps      0.2 pF on ``u_mrg_0``'s
+                      (``u_merge.u_mrg_3``), limit 40                            clock pin caught
+handoff               every arc within 2 ps, LEF matching                        scaled arc, moved pin caught
+                      (``runs/09b_views.rst``)
+====================  =========================================================  ============================
+
+The lead over each macro's earliest launching register, which
+``make sram-lead`` reports but does not bind, is 30.6 to 68.9 ps, under the
+40 ps of the plan on four macros (``u_merge.u_mrg_1`` to ``u_mrg_3`` at 30.6
+to 35.4 ps, and ``u_window.u_win_a_hi`` at 35.8 ps). Hold at FF on every
+macro input passes at sign-off (estimate).
+
+Release run
+-----------
+
+After ``make signoff``, ``signoff run signoff/penghu_agg.toml --release``
+ran in the same checkout on the same build (``build/penghu_agg/signoff/release``,
+1,860 s on 6 threads beside the own checks)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS penghu_agg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the first run, and ``runs/signoff.csv`` holds
+them. This is release 1.0, at commit ``33b56c4``.
 
 Not run
 -------
 
-The second ECO round, the finish, GDS, views, the whole ``signoff run``, the
-``--release`` run and the own checks on the routed layout did not run on
-run 09. The DRC deck of the last sign-off run drew 90 of the die's 450
-windows.
+The detailed route and the later stages were not repeated from an empty
+build folder at the release commit. A clean checkout of commit ``e8201ba``
+rebuilt synthesis to global route, whose input hashes equal the release
+commit's, and its ``6_1_grt.odb`` is identical byte for byte to run 09's;
+it was stopped at detailed route, because two detailed routes at once do not
+fit in the machine's memory. The DRC deck drew 90 of the die's 450 windows.

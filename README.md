@@ -8,48 +8,41 @@ two's complement, and sends the scaled INT8 sums east on a 256-bit stream. It
 holds ten 256 x 128 SRAMs (four for the window, six for the merge) and is
 hardened flat on ASAP7 at 1.0 GHz.
 
-![final layout, cell density under the macro row](runs/08_final.png)
+![final layout of run 09, cell density under the macro row](runs/09_final.png)
 
-The tile is **not signed off**, and release 1.0 has not been made. The last
-whole `signoff run` (run 08) passed every check but one: hold at FF missed
-by 0.25 ps on one scan hop inside the merge capture register, in both modes.
-That miss stands in `signoff/pending`, so its verdict was `SIGNOFF OPEN`.
-
-Run 09 rebuilds the tile from a clean checkout with every class of fault of
-runs 06 to 08 fixed at the stage that causes it, and with the merge selects
-replicated after the freeze (`runs/09_closure.rst`). It was routed with no
-violation and +18.6 ps of setup at SS before its ECO, but its first ECO
-round failed to route (a pin without access point, then 475 violations on a
-route started again in the same session), so it did not reach sign-off.
+The tile is **signed off**: run 09, `make signoff NUM_THREADS=12
+RECORD=--record` at commit `33b56c4`, ended in `SIGNOFF PASS` (27 checks
+passed; lock, frozen, antenna, rebuilt, levels, faults and record not
+applicable), every own check of `make signoff` passed, and
+`signoff run signoff/penghu_agg.toml --release` passed on the same build
+(`runs/09_closure.rst`). That is release 1.0, below.
 
 ## Targets and results
 
-Figures come from the runs named beside them (`runs/`). Those of run 08 are
-from its whole `signoff run` on the frozen RTL (commit `c57270c`), with
-parasitics extracted from the routed layout; those of run 09 come from its
-own stage reports on the RTL of commit `2ff416c` and are not sign-off's.
+Every figure is from run 09's whole `signoff run` (commit `33b56c4`,
+parasitics extracted from the routed layout) unless another run is named.
 Every path through an SRAM, and the power and drop figures, rest on the
 SRAMs' typical-only model and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +4.0 ps at SS; +220.7 ps at TT, +299.4 ps at FF | 08 |
-| Hold | 8 ps uncertainty, every corner, both modes | +8.8 ps at SS, +15.7 ps at TT, -0.25 ps at FF on one scan hop (pending) | 08 |
-| SRAM clock lead | at least 40 ps at FF | 51.5 to 73.2 ps on the routed layout (`make sram-lead`); 51.9 to 98.1 ps after run 09's clock tree | 08, 09 |
-| Clock pin slew | at most 60 ps at TT | 33.6 ps, worst register clock pin | 08 |
-| Port register skew | within 5% of the period of the mean arrival | 49.8 ps at SS, worst of 1,315 port registers; 25.7 ps at SS after run 09's clock tree | 08, 09 |
-| Global-route overflow | none | none | 05, 09 |
-| DRC, LVS, antennas | no class of error beyond a stock block's | no marker beyond a stock block's in the 90 of 450 windows that the deck ran on; LVS passes; the kit has no antenna rules | 08 |
-| Static IR drop | at most 3% per rail | 0.42% (2.9 mV), estimate | 08 |
-| Power | reported | 83.1 mW on the workload, 59.2 mW of it in the SRAMs, estimate | 08 |
-| Sustained rate | at least 28 MACs per cycle | 31.27 MACs per cycle (`+test=workload`), 30.62 at D = 64 | 08 |
-| Size | ceiling of 100,000 cells (twice the planned 50,000) | 61,546 cells after synthesis, 11,356 flops; 68,524 placed after routing | 08 |
-| Die area | at most 43,423 um2 | 43,422 um2 (245.16 x 177.12 um) | 08, 09 |
+| Clock | 1.0 GHz at SS, 5% OCV, 30 ps setup uncertainty | +14.9 ps at SS; +238.1 ps at TT, +287.7 ps at FF | 09 |
+| Hold | 8 ps uncertainty, every corner, both modes | +11.5 ps at SS, +16.0 ps at TT, +9.7 ps at FF | 09 |
+| SRAM clock lead | at least 40 ps at FF | 53.3 to 105.9 ps over each macro's latest launching register on the routed layout (`make sram-lead`); 30.6 to 68.9 ps over the earliest, which the check does not bind (open items) | 09 |
+| Clock pin slew | at most 60 ps at TT | 46.5 ps, worst register clock pin | 09 |
+| Port register skew | within 5% of the period of the mean arrival | 42.2 ps at SS, 28.6 ps at TT, 20.9 ps at FF, worst of 1,315 port registers | 09 |
+| Global-route overflow | none | none | 09 |
+| DRC, LVS, antennas | no class of error beyond a stock block's | no marker beyond a stock block's in the 90 of 450 windows that the deck ran on; LVS passes; the kit has no antenna rules | 09 |
+| Static IR drop | at most 3% per rail | 0.40% on VDD (2.8 mV), 0.44% on VSS (3.0 mV), estimate | 09 |
+| Power | reported | 83.0 mW on the workload, 59.1 mW of it in the SRAMs, estimate | 09 |
+| Sustained rate | at least 28 MACs per cycle | 31.27 MACs per cycle (`+test=workload`), 30.62 at D = 64 | 09 |
+| Size | ceiling of 100,000 cells (twice the planned 50,000) | 61,487 cells after synthesis, 11,364 flops; 68,110 placed after routing | 09 |
+| Die area | at most 43,423 um2 | 43,423 um2 (245.16 x 177.12 um) | 09 |
 | Starting utilization | 56% | 55.82% | 02, 05 |
-| Core aspect ratio | about 1.4:1 | 1.394 (240.84 x 172.80 um core) | 02, 05 |
-| SLVT share | at most 28% of cells | 23.0% at synthesis, 17.1% after placement, 15.6% in the final netlist | 01, 05, 08 |
-| Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | 08 |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100%; 1 survivor, listed below | 08 |
+| Core aspect ratio | about 1.4:1 | 1.394 (240.84 x 172.80 um core) | 09 |
+| SLVT share | at most 28% of cells | 16.9% after placement (`make check-floorplan`), 15.4% of the 68,110 cells of the final netlist (counted in `final.v`) | 09 |
+| Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | 09 |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100%; 1 survivor, listed below | 09 |
 
 ## Testbench runs
 
@@ -103,7 +96,7 @@ and a stage runs again only when the content of one of its inputs changed.
 | `make place` | global placement with scan stitching, repair, detailed placement, timing reports by mode |
 | `make cts` | register tree, SRAM branch, port registers, repair after the tree |
 | `make route` | global route with repair, detailed route (`6_2_drt.odb`) |
-| `make eco` | extraction of the routed database and two ECO rounds, each on parasitics extracted from its own start (`6_3_eco.odb`, `6_4_eco.odb`) |
+| `make eco` | extraction of the routed database and two ECO rounds, each on parasitics extracted from its own start and routed in sessions of its own (`6_3_eco.odb`, `6_4_eco.odb`) |
 | `make finish` | fill, `final.odb`, `final.def`, `final.v`, `final_ss.spef`, `final_ff.spef`, `final.sdc` |
 | `make gds` | `final.gds`, streamed by KLayout with the kit's cell layouts |
 | `make views` | `penghu_agg.lef`, `penghu_agg_ss.lib`, `penghu_agg_ff.lib`, one corner a session |
@@ -119,9 +112,12 @@ and a stage runs again only when the content of one of its inputs changed.
 Each own check has a `-selftest` target that spoils its input and passes
 only when the check fails on it. `make signoff RECORD=--record` also writes
 the run's figures to `runs/signoff.csv`. The detailed route took 1 h 10 min
-on 12 threads (`NUM_THREADS`, 4 by default) and 29 GB in run 09, and each
-ECO round's route about 35 minutes, since the router works through the
-whole die in its first iterations however few nets changed.
+on 12 threads (`NUM_THREADS`, 4 by default) and 29 GB in run 09. Each ECO
+round routes in sessions of its own (`flow/scripts/eco_round.sh`): one
+session takes 30 to 40 minutes and 30 GB, since the router works through the
+whole die however few nets changed, and a session that stops on a pin
+without access point (DRT-1231) is followed by another, at most four. Both
+rounds of run 09 needed three.
 `scripts/rtl_equiv.sh FROZEN_RTL_DIR` proves the RTL equal to a copy of the
 frozen RTL (27 minutes, 3.7 GB).
 
@@ -138,8 +134,10 @@ unconstrained endpoint, an illegal macro or an unconnected supply), then
 self-test, the four-state reset simulation and the scan shift simulation.
 
 The whole sign-off, `make signoff`, needs the routed layout and is not part
-of CI. From a clean checkout it takes about four hours on 12 threads, most
-of it in the three detailed routes (the flow's and one for each ECO round).
+of CI. From a clean checkout it takes about four hours on 12 threads when
+each ECO round routes in one session, most of it in the detailed routes;
+run 09, whose rounds needed three sessions each, spent about five hours in
+them.
 CI took 18 minutes on this machine with a detailed route running beside it.
 
 ## RTL freeze
@@ -158,23 +156,35 @@ mutants (29 of 30, 20 of 20) ran on it.
 
 ## Release 1.0
 
-Not made. Release 1.0 is `make signoff` whole from a clean checkout of the
-release commit, then `signoff run signoff/penghu_agg.toml --release`, and
-waits for run 09 to reach sign-off.
+Release 1.0 is commit `33b56c4`, run 09. Its checkout (a `git clone` of the
+project at commit `0ccf2d8`) started with an empty `build/`, and was pulled
+forward to the release commit between the run's stops; a stage runs again
+only when the hash of one of its inputs changes, so `make signoff` on the
+release commit kept the stages through detailed route and ran the ECO
+rounds, finish, GDS, views, the whole sign-off and the own checks. To show
+that the kept stages are what the release commit builds, a second clean
+checkout (commit `e8201ba`, whose stages through global route are the
+release commit's) rebuilt synthesis to global route on 12 threads from an
+empty `build/`: every stage's input hash matched, and its `6_1_grt.odb` is
+identical byte for byte to run 09's. It was stopped at detailed route, so
+the detailed route and later stages were not repeated from empty.
+
+| Run | Verdict |
+|---|---|
+| `make signoff NUM_THREADS=12 RECORD=--record` | `SIGNOFF PASS` (27 passed; lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and every own check passed with its self-test: floorplan and SLVT, scan shift simulation, four-state reset simulation, enable paths at SS and FF in both modes, SRAM lead, hand-off views |
+| `signoff run signoff/penghu_agg.toml --release` | `SIGNOFF PASS` with the release bars (28 passed, the record among them with 17 of 17 figures within 2% of `runs/signoff.csv`; lock, frozen, antenna, rebuilt, levels and faults not applicable), the same figures as the first run |
+
+`runs/signoff.csv` holds the figures recorded by the first run.
 
 ## Open items
 
-* Run 09 did not reach sign-off. Its first ECO round's route stopped on
-  DRT-1231 (`u_ingest.g_skid[0].entry_data[37]_reg/D` without an access
-  point once the round's cells stood beside it), and the route that the ECO
-  started again in the same session stayed at 475 violations, since the
-  router ran optimization passes only. The retry must run in a session of
-  its own, or the round's new cells must keep their neighbours' pins clear
-  when legalized. The second round, the finish, the views, the whole
-  `signoff run`, the own checks on the routed layout and the release run
-  are still to run. Run 08's hold miss of 0.25 ps at FF stays in
-  `signoff/pending` until then; run 09 answers it with two ECO rounds, each
-  on parasitics extracted from its own start.
+* Each ECO round's detailed route stopped on DRT-1231 (a pin whose only
+  access point lies outside the route box of the router's worker) in its
+  third iteration, on nets the round did not touch: twice in each round of
+  run 09. The flow routes again in a fresh session with the wires of the
+  stuck cell's and its neighbours' nets removed, at most four sessions, and
+  each stop costs about 30 minutes; the cause inside the router was not
+  found.
 * One mutant survives: the clock of one output-queue gate inverted. It moves
   that entry's load to the falling edge of the same cycle, with the same
   data, and the readout credits never read an entry in the cycle it is
@@ -192,15 +202,21 @@ waits for run 09 to reach sign-off.
   name stays on the net behind the buffer until the finish stage, and the
   scan simulation renames them in memory before it writes its netlist.
 * The ECO's detailed route works through the whole die in its first
-  iterations, about 18 minutes on 12 threads however few nets changed; the
+  iterations, about 15 minutes on 12 threads however few nets changed; the
   router has no option to limit it to some nets.
-* The DRC deck of `signoff` ran on 90 of the die's 450 windows in run 08, so
+* The DRC deck of `signoff` ran on 90 of the die's 450 windows in run 09, so
   rules may be broken in windows that it did not draw.
-* The Liberty views carry no on-chip-variation derate and model the
-  functional mode only; their comparison with the block covers the setup,
-  hold and clock-to-output arcs of the west and east ports (run 08's views:
-  seven `out_data` bits 6.5 to 9.4 ps early at FF, since fixed in the ECO by a
-  buffer at each pin driven from afar).
+* The Liberty views carry no on-chip-variation derate (`write_timing_model`
+  leaves the 5% derates out, so their arcs are 12 to 27 ps shorter than the
+  block's derated timing) and model the functional mode only. Their
+  comparison with the block covers the setup, hold and clock-to-output arcs
+  of the west and east ports (run 09: every arc within 2 ps, the worst
+  `out_data[50]` clock-to-output 1.8 ps early at SS; `runs/09b_views.rst`).
+* `make sram-lead` holds each macro's lead over its latest launching
+  register to 40 ps. Over the earliest launching register the lead is 30.6
+  to 68.9 ps in run 09 (`u_merge.u_mrg_3`, 30.6 ps), under the 40 ps that
+  the plan asks for. Hold at FF on every macro input passes at sign-off
+  (estimate, on the macro's typical view).
 * The kit's `fakeram_256x128` Liberty gives 1,375.9 um2 of area against
   1,404.5 um2 in its LEF, and its SS and FF RVT `SIMPLE` libraries disagree on
   some XOR, XNOR and half-adder arcs (STA-1111 warnings).
