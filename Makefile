@@ -1,4 +1,5 @@
-BUILD ?= build/penghu_agg
+LEVEL ?= penghu_agg
+BUILD ?= build/$(LEVEL)
 export BUILD
 
 ifeq ($(strip $(FLOW_HOME)),)
@@ -7,11 +8,25 @@ endif
 ifeq ($(strip $(BUILD)),)
 $(error BUILD must name a folder)
 endif
+ifeq ($(wildcard signoff/$(LEVEL).toml),)
+$(error LEVEL names no sign-off level: signoff/$(LEVEL).toml is missing)
+endif
 
 include flow/config.mk
 
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export RTL_FILES
+# level
+# Release 1.0 (penghu_agg) is built from flow/config.mk alone. Another level
+# adds flow/levels/LEVEL.mk, which every stage of that level reads as an input.
+DESIGN_JSON    = design.json
+LEVEL_SETTINGS := $(wildcard flow/levels/$(LEVEL).mk)
+ifneq ($(LEVEL_SETTINGS),)
+include $(LEVEL_SETTINGS)
+LEVEL_SETTINGS += $(DESIGN_JSON)
+endif
+
+RTL_FILES   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+RTL_DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get("defines", [])))' $(DESIGN_JSON))
+export RTL_FILES RTL_DEFINES DESIGN_JSON
 
 SCRIPTS  = flow/scripts
 YOSYS    = yosys
@@ -25,12 +40,13 @@ all: place
 # stages
 # $(call stage,NAME,CHECKPOINT,INPUTS,COMMAND). the stamp holds the sha256 of
 # the inputs and is rewritten only when that changes, so a stage runs again
-# when an input's content changed, not its date. command-line settings other
-# than BUILD, NUM_THREADS and RECORD count as inputs.
+# when an input's content changed, not its date. the level's settings count
+# for every stage, and so do command-line settings other than LEVEL, BUILD,
+# NUM_THREADS and RECORD.
 define stage
-$(BUILD)/stamps/$(1).sha256: $(3) FORCE
+$(BUILD)/stamps/$(1).sha256: $(3) $(LEVEL_SETTINGS) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(3); echo '$(filter-out BUILD=% NUM_THREADS=% RECORD=%,$(MAKEOVERRIDES))'; } | sha256sum | cut -d' ' -f1 > $$@.new
+	@{ sha256sum $(3) $(LEVEL_SETTINGS); echo '$(filter-out LEVEL=% BUILD=% NUM_THREADS=% RECORD=%,$(MAKEOVERRIDES))'; } | sha256sum | cut -d' ' -f1 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 $(2): $(BUILD)/stamps/$(1).sha256
@@ -67,22 +83,31 @@ include flow/handoff.mk
 
 # checks
 bench:
-	signoff run signoff/penghu_agg.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench --out $(BUILD)/signoff/bench
 
-# continuous integration: function checks side by side with the flow
-# through placement, then the early sign-off of the placed database and the
-# floorplan targets
+# continuous integration: both levels side by side, their function checks
+# first, then each level's flow through placement, the early sign-off of the
+# placed database and the floorplan targets
+LEVELS = penghu_agg penghu_agg_1g2
+
 .PHONY: ci-function ci-flow
 
 ci:
-	$(MAKE) -j2 --output-sync=target ci-function ci-flow
+	$(MAKE) -j2 --output-sync=recurse $(LEVELS:%=ci-function-%)
+	$(MAKE) -j2 --output-sync=recurse $(LEVELS:%=ci-flow-%)
+
+ci-function-%:
+	$(MAKE) --no-print-directory LEVEL=$* BUILD=build/$* ci-function
+
+ci-flow-%:
+	$(MAKE) --no-print-directory LEVEL=$* BUILD=build/$* ci-flow
 
 ci-function:
-	signoff run signoff/penghu_agg.toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(BUILD)/signoff/function
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(NUM_THREADS) --out $(BUILD)/signoff/function
 
 ci-flow:
 	$(MAKE) -j1 place
-	signoff run signoff/penghu_agg.toml --early $(BUILD)/4_2_dpl.odb -j $(NUM_THREADS) --out $(BUILD)/signoff/early
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/4_2_dpl.odb -j $(NUM_THREADS) --out $(BUILD)/signoff/early
 	$(MAKE) -j1 check-floorplan check-floorplan-selftest reset-x-sim scan-sim
 
 # full sign-off
@@ -100,7 +125,7 @@ signoff:
 	$(MAKE) gds views
 	@rm -rf $(SUMMARY) && mkdir -p $(SUMMARY)
 	@echo "signoff: running, log in $(SUMMARY)/signoff.log"
-	@signoff run signoff/$(DESIGN_NAME).toml -D build=$(BUILD) -j $(NUM_THREADS) --out $(BUILD)/signoff/full \
+	@signoff run signoff/$(LEVEL).toml -D build=$(BUILD) -j $(NUM_THREADS) --out $(BUILD)/signoff/full \
 	  $(RECORD) > $(SUMMARY)/signoff.log 2>&1; echo $$? > $(SUMMARY)/signoff.exit
 	@for check in $(OWN_CHECKS); do \
 	  echo "$$check: running, log in $(SUMMARY)/$$check.log"; \

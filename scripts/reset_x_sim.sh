@@ -16,8 +16,11 @@ cannot_run() {
 for tool in iverilog vvp python3; do
   command -v $tool > /dev/null || cannot_run "$tool is not on PATH"
 done
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || cannot_run "design.json has no file list"
+design=${DESIGN_JSON:-design.json}
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || cannot_run "$design has no file list"
+defines=$(python3 -c 'import json, sys; print(" ".join("-D" + d for d in json.load(open(sys.argv[1])).get("defines", [])))' "$design") \
+  || cannot_run "$design cannot be read"
 models="tb/models/fakeram_256x128.sv tb/models/icg_asap7.sv"
 testbench=tests/reset/reset_x_tb.sv
 for file in $files $models $testbench; do
@@ -33,7 +36,7 @@ if [ $spoil = 1 ]; then
   echo "out_valid reset removed in $work/agg_output.sv"
 fi
 
-iverilog -g2012 -s reset_x_tb -o "$work/reset_x_tb.vvp" $files $models $testbench \
+iverilog -g2012 $defines -s reset_x_tb -o "$work/reset_x_tb.vvp" $files $models $testbench \
   > "$work/compile.log" 2>&1 || { tail -n 20 "$work/compile.log"; cannot_run "iverilog failed"; }
 timeout 300 vvp -n "$work/reset_x_tb.vvp" > "$work/simulation.log" 2>&1 \
   || { tail -n 20 "$work/simulation.log"; cannot_run "vvp failed or timed out"; }

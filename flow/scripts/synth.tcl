@@ -19,7 +19,11 @@ foreach pattern $::env(DONT_USE_CELLS) {
 # rtl
 # assertions are dropped by the reader, because slang stops at SVA system
 # functions that Yosys cannot lower. chformal catches any that remain.
-read_slang --top $top --keep-hierarchy --ignore-assertions {*}$::env(RTL_FILES)
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+  lappend defines -D $define
+}
+read_slang --top $top --keep-hierarchy --ignore-assertions {*}$defines {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 chformal -remove
 
