@@ -16,12 +16,13 @@ include flow/config.mk
 
 # level
 # Release 1.0 (penghu_agg) is built from flow/config.mk alone. Another level
-# adds flow/levels/LEVEL.mk, which every stage of that level reads as an input.
-DESIGN_JSON    = design.json
-LEVEL_SETTINGS := $(wildcard flow/levels/$(LEVEL).mk)
-ifneq ($(LEVEL_SETTINGS),)
-include $(LEVEL_SETTINGS)
-LEVEL_SETTINGS += $(DESIGN_JSON)
+# adds flow/levels/LEVEL.mk and designs/LEVEL.json, which every stage of that
+# level reads as inputs.
+LEVEL_FILE     := $(wildcard flow/levels/$(LEVEL).mk)
+DESIGN_JSON    := $(if $(LEVEL_FILE),designs/$(LEVEL).json,design.json)
+LEVEL_SETTINGS := $(if $(LEVEL_FILE),$(LEVEL_FILE) $(DESIGN_JSON))
+ifneq ($(LEVEL_FILE),)
+include $(LEVEL_FILE)
 endif
 
 RTL_FILES   := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
@@ -80,6 +81,12 @@ include flow/route.mk
 include flow/finish.mk
 include flow/checks.mk
 include flow/handoff.mk
+
+# the level's settings are read once more, so that they also win over those
+# of the stage files above
+ifneq ($(LEVEL_FILE),)
+include $(LEVEL_FILE)
+endif
 
 # checks
 bench:

@@ -2,7 +2,6 @@
 # Release 1.0's settings in flow/config.mk and the stage files stand, and
 # this file changes only what the grade needs. The top module, and so the
 # cell name of every view, stays penghu_agg.
-DESIGN_JSON = designs/penghu_agg_1g2.json
 
 # clock and constraints
 # test mode keeps its 10 ns clock and shares release 1.0's constraints.
