@@ -149,3 +149,88 @@ it.
        pairs, so that the control pins face the band and the read data, with
        600 ps of slack, comes from the far end.
      - Run 02 (placed setup +9.8 to +77.2 ps); floorplan check script
+
+Speed grade 1.2 GHz
+-------------------
+
+The plan of the 1.2 GHz grade (``penghu_agg_1g2``) was reviewed once, before
+any work on the grade, from the requirements, the plan, the grade's limits
+and release 1.0's run records, for failures at limits, mode changes and
+budgets. The locked testbench stays as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The SRAM address, enable and write-data setup was left out of the
+       grade's plan. ``u_mrg_4`` had +2.4 ps of input setup at SS after the
+       clock tree of run 09, with a 98 ps lead at FF. At 833.3 ps that is
+       about -164 ps, and cutting the lead to 40 ps wins back only 100 to
+       116 ps.
+     - high
+     - Address, enable and write data come from registers beside each macro
+       pair, the port choice a cycle earlier, so that the read-add-write at
+       the pins still counts 4 cycles. The SRAM clock lead at FF is bounded
+       on both sides: at least 40 ps over each macro's earliest launching
+       register, at most 70 ps over its latest.
+     - RTL assertion on the pin registers; placed and routed timing at SS on
+       every SRAM input pin in the grade's run records; ``make sram-lead
+       LEVEL=penghu_agg_1g2`` with both bounds
+   * - G2
+     - The merge add and the lane accumulate are one-cycle loops that cannot
+       take a pipeline stage. ``m2_from_m4[2]`` to ``m3_sum[694]`` had
+       +14.8 ps at 1,000 ps and needs about 152 ps more, and a second flush
+       to one row one or two cycles later must add onto the first. The
+       accumulate loop (+23.2 ps) is the same.
+     - high
+     - Both loops stay one cycle and are shortened. Merge: the sums with the
+       row read and with the write-back stage's sum are formed in parallel
+       and selected last, the older row and the zero of a first flush folded
+       into the capture register. Lanes: the first-edge select after the
+       adder, nothing else in the loop.
+     - ``review_runs`` and ``short_runs`` on the grade's RTL; the RTL
+       assertions of the merge and the flush queue; placed timing at SS on
+       both loops
+   * - G3
+     - The fixed outline cannot hold 56% starting utilization with more
+       cells. Release 1.0 starts at 55.82%, 281 um2 under the floorplan
+       check's 56.5%, and the planned 65,000 cells add about 466 um2 and
+       their scan swap, about 57.1%.
+     - medium
+     - The grade keeps release 1.0's outline so that it drops into the chip
+       floorplan unchanged. Its starting utilization is what its cells give
+       in that outline, measured and recorded with this reason. Release 1.0's
+       56% target and check stay as they are.
+     - The grade's floorplan check, which reports its utilization against
+       the fixed outline and a ceiling; placement density judged at global
+       route
+   * - G4
+     - Scan chain ends are port registers, and release 1.0's worst port
+       register was one. ``u_lanes.g_group[0].g_lane[5].u_lane.sum[19]_reg``
+       ends a chain and was 42.2 ps from the mean at SS, over 41.7 ps (5% of
+       833.3 ps). Chains are cut anywhere along the placement, so their ends
+       sit mid-die behind gated clocks.
+     - medium
+     - Each of the 16 chains ends on a flop beside the south pins, on the
+       port registers' own leaves, and the port-register skew is designed to
+       36 ps or less at every corner.
+     - Port-register skew at SS, TT and FF in the grade's sign-off; the
+       grade's floorplan check on the chain ends; the scan shift simulation
+       of the grade
+   * - G5
+     - Port budgets scaled with the period understated the wires outside.
+       ``out_ready`` crosses the die from the combination engine, about
+       550 ps of wire, which does not shrink at 1.2 GHz. A budget of 55%
+       (458.3 ps) would leave the chip 92 ps short. Rounded values (333.3
+       for 333.32 ps) were also looser than the percentages.
+     - medium
+     - Every port budget keeps its 1.0 GHz value in picoseconds (450, 400,
+       550 and 500 ps in ``func``, 5 ns in ``shift``), and the tile absorbs
+       the shorter period behind its pin registers.
+     - The grade's ``sdc`` and ``slack`` checks in its whole sign-off run
