@@ -94,9 +94,9 @@ module agg_flush_queue #(
   assign head_parity = head_index ? entry_1_parity : entry_0_parity;
   assign head_last   = head_index ? entry_1_last : entry_0_last;
 
-  // a popped entry is not rewritten before its returned credit has passed the
-  // issue and lane stages, so the add two cycles after the pop reads the sum
-  // in place
+  // a popped entry is not rewritten for eight cycles or more, until its
+  // returned credit has passed the issue and lane stages, so the sum read two
+  // cycles after the pop is still in place
   always_comb begin
     for (int slice = 0; slice < SLICES; slice++)
       sum[SLICE_BITS*slice +: SLICE_BITS] = sum_index[slice] ? entry_1_sum[SLICE_BITS*slice +: SLICE_BITS]
@@ -104,7 +104,7 @@ module agg_flush_queue #(
   end
 
   // credit checks: no push into a full queue or into the entry popped in the
-  // previous cycle, whose sum the add still needs
+  // previous cycle, whose sum is still to be read
   logic check_pop;
   logic check_index;
 
