@@ -14,9 +14,17 @@ module agg_scale #(
   output logic [LANES*8-1:0]   beat_data
 );
 
+`ifdef PENGHU_AGG_1G2
+  localparam int GROUP_LANES = 4;
+  localparam int GROUPS = (LANES + GROUP_LANES - 1) / GROUP_LANES;
+
+  logic [15:0]           shift_select;
+  logic [14:0]           shift_limit;
+`else
   logic [23:0]           dropped_mask;
   logic [23:0]           half_mask;
   logic [23:0]           sticky_mask;
+`endif
   logic [LANES*8-1:0]    shifted_low;
   logic [LANES-1:0]      round_up;
   logic [LANES-1:0]      above_max;
@@ -29,6 +37,60 @@ module agg_scale #(
   logic [LANES-1:0]      stage_above;
   logic [LANES-1:0]      stage_below;
 
+`ifdef PENGHU_AGG_1G2
+  // shift decode
+  // row_shift leads row_valid by one cycle, so the decoded shift is
+  // registered once per group of four lanes and stage 1 starts from flops
+  // next to its lanes. shift_limit[j] is set when row_shift <= j.
+  for (genvar s = 0; s < 16; s++) begin : g_select
+    assign shift_select[s] = row_shift == 4'(s);
+  end
+
+  for (genvar j = 0; j < 15; j++) begin : g_limit
+    assign shift_limit[j] = row_shift <= 4'(j);
+  end
+
+  // stage 1: shift and round decision
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int FIRST_LANE = g * GROUP_LANES;
+    localparam int COUNT = (LANES - FIRST_LANE < GROUP_LANES) ? LANES - FIRST_LANE : GROUP_LANES;
+
+    logic [15:0] select;
+    logic [14:0] limit;
+
+    // keep stops synthesis from merging the copies
+    (* keep *)
+    always_ff @(posedge clk) begin
+      select <= shift_select;
+      limit <= shift_limit;
+    end
+
+    for (genvar k = 0; k < COUNT; k++) begin : g_lane
+      localparam int LANE = FIRST_LANE + k;
+
+      logic [23:0] value;
+      logic [7:0]  low;
+      logic        half;
+      logic        sticky;
+      logic        outside;
+
+      assign value = row_data[24*LANE +: 24];
+
+      for (genvar b = 0; b < 8; b++) begin : g_bit
+        assign low[b] = |(value[b +: 16] & select);
+      end
+
+      assign half    = |(value[14:0] & select[15:1]);
+      assign sticky  = |(value[13:0] & ~limit[14:1]);
+      assign outside = |((value[22:7] ^ {16{value[23]}}) & {1'b1, limit});
+
+      assign shifted_low[8*LANE +: 8] = low;
+      assign round_up[LANE]  = half && (sticky || low[0]);
+      assign above_max[LANE] = outside && !value[23];
+      assign below_min[LANE] = outside && value[23];
+    end
+  end
+`else
   // stage 1: shift and round decision
   assign dropped_mask = ~(24'hff_ffff << row_shift);
   assign half_mask    = dropped_mask & ~(dropped_mask >> 1);
@@ -50,6 +112,7 @@ module agg_scale #(
     assign above_max[lane] = !shifted[23] && shifted[22:7] != 16'h0000;
     assign below_min[lane] = shifted[23] && shifted[22:7] != 16'hffff;
   end
+`endif
 
   agg_clock_gate u_cg_scale (
     .clk         (clk),
