@@ -392,7 +392,57 @@ module agg_ingest (
   end
 
   assign head_load = queue_valid[queue_read_entry] && (!edge_valid || edge_take);
+`ifdef PENGHU_AGG_1G2
+  // edge read mux
+  // each 8-bit field of the edge reads through one-hot pointers of its own,
+  // which shadow queue_read_entry and queue_read_edge, so that no pointer
+  // bit drives more than 32 mux inputs.
+  for (genvar f = 0; f < 3; f++) begin : g_field
+    logic [QUEUE_ENTRIES-1:0] entry_hot;
+    logic [15:0]              edge_hot;
+    logic [7:0]               entry_field [QUEUE_ENTRIES];
+    logic [7:0]               field;
+
+    for (genvar e = 0; e < QUEUE_ENTRIES; e++) begin : g_entry_field
+      always_comb begin
+        entry_field[e] = 8'h00;
+        for (int m = 0; m < 16; m++) begin
+          entry_field[e] |= queue_edges[e][24*m + 8*f +: 8] & {8{edge_hot[m]}};
+        end
+      end
+    end
+
+    always_comb begin
+      field = 8'h00;
+      for (int e = 0; e < QUEUE_ENTRIES; e++) begin
+        field |= entry_field[e] & {8{entry_hot[e]}};
+      end
+    end
+
+    assign read_edge[8*f +: 8] = field;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entry_hot <= QUEUE_ENTRIES'(1);
+        edge_hot <= 16'h0001;
+      end else if (head_load) begin
+        if (read_entry_end) begin
+          entry_hot <= {entry_hot[QUEUE_ENTRIES-2:0], entry_hot[QUEUE_ENTRIES-1]};
+        end
+        edge_hot <= read_entry_end ? 16'h0001 : {edge_hot[14:0], 1'b0};
+      end
+    end
+
+    // pointer copy check, removed in synthesis
+    always @(posedge clk) begin
+      if (rst_n)
+        assert (entry_hot == QUEUE_ENTRIES'(1) << queue_read_entry && edge_hot == 16'h0001 << queue_read_edge);
+    end
+  end
+`else
   assign read_edge = queue_edges[queue_read_entry][24*queue_read_edge +: 24];
+`endif
   assign read_entry_end = queue_read_edge == queue_count_m1[queue_read_entry];
 
   always_ff @(posedge clk) begin
