@@ -1,11 +1,5 @@
 `ifdef PENGHU_AGG_1G2
 
-// 1.2 GHz grade
-// The multiply takes two stages. The weight is read as four radix-4 Booth
-// digits, each 0, 1 or 2 times the element with a sign: I4a adds digits 0
-// and 1 (the element times the low nibble) and digits 2 and 3 (times the high
-// nibble plus bit 3), I4b adds the two halves. The accumulate selects the
-// first edge after its adder, so the loop is the adder and one mux.
 module agg_lane (
   input  logic        half_clk,
   input  logic        product_clk,
@@ -16,6 +10,7 @@ module agg_lane (
   output logic [23:0] sum
 );
 
+  // radix-4 booth digits of the weight
   // digit j is -2 w[2j+1] + w[2j] + w[2j-1], with w[-1] = 0; a negative digit
   // picks the inverted multiple, and its neg bit adds the missing one
   logic [8:0] pick [4];

@@ -1,17 +1,5 @@
 `ifdef PENGHU_AGG_1G2
 
-// 1.2 GHz grade
-// The lanes stand in slices of SLICE_LANES. Each slice holds its own copies of
-// the weight, the first flag and every stage's valid bit, so that no register
-// drives the logic of more than one slice. The copies are one level, loaded
-// straight from the single gather registers at the west end: that stage is
-// wire and one load per slice, with no logic. Each stage of a slice is behind
-// a clock gate whose enable is the slice's valid bit of the stage before.
-//   I3   element per lane; weight, first and valid per slice
-//   I4a  two half products per lane (agg_lane)
-//   I4b  the product
-//   I5   sum <= first ? product : sum + product, first from the slice's own
-//        register; F: the sums are final and flush_valid is set
 module agg_lanes #(
   parameter int LANES = 32,
   parameter int SLICE_LANES = 4
@@ -39,8 +27,7 @@ module agg_lanes #(
   localparam int SLICES = (LANES + SLICE_LANES - 1) / SLICE_LANES;
   localparam int ROW_LANES = 32;
 
-  // flush tag, needed once at the flush, one stage for each of I3, I4a, I4b
-  // and F; slice 0's valid bits go with it
+  // flush tag, needed once at the flush
   logic       broadcast_last;
   logic [7:0] broadcast_flush_row;
   logic       broadcast_parity;
@@ -88,6 +75,11 @@ module agg_lanes #(
     end
   end
 
+  // slices
+  // each slice holds its own copies of the weight, the first flag and the
+  // valid bits, so that no register drives more than one slice. one level of
+  // copies is enough, because the path from the gather registers is wire with
+  // one load per slice.
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     localparam int FIRST_LANE = SLICE_LANES * s;
     localparam int THESE_LANES = (LANES - FIRST_LANE < SLICE_LANES) ? LANES - FIRST_LANE : SLICE_LANES;
