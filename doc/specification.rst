@@ -105,10 +105,11 @@ Flush credits
 
 The merge has a two-entry flush queue and no back-pressure wire. The issue
 stage holds two credits, spends one on each edge that ends a run and gets it
-back when the merge takes the entry. The loop from issue to the merge's M0 and
-back is about 8 cycles, so with two credits a run of 4 edges or more never
-waits, and the 8-edge runs of the workload see no stall. One credit would bind
-at exactly 8 edges.
+back when the merge takes the entry. The loop is 9 cycles: the issue, the
+window access and capture (2), the lanes (3), the push, the merge's pop at M0
+and the returned credit. With two credits a run of L edges waits only when the
+loop is longer than 2L, so runs of 5 edges or more never wait, and the 8-edge
+runs of the workload see no stall. One credit would bind at 8 edges.
 
 Window
 ~~~~~~
