@@ -2,20 +2,34 @@ set_thread_count $::env(NUM_THREADS)
 
 read_db $::env(MAP_ODB)
 
-# slow corner and routed parasitics
+# slow corner, routed parasitics or placement estimates
 define_corners ss
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner ss $lib
 }
-set ::clock_tree_built 1
-read_sdc $::env(MAP_SDC)
-read_spef -corner ss $::env(MAP_SPEF)
+if {[info exists ::env(MAP_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(MAP_SDC)
+  read_spef -corner ss $::env(MAP_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  read_sdc $::env(MAP_SDC)
+  estimate_parasitics -placement
+}
+set limit 0
+if {[info exists ::env(MAP_SLACK)]} {
+  set limit $::env(MAP_SLACK)
+}
 
 # groups
 # a register's group is its name with every index and bit replaced by *,
 # a macro pin's group is its unit and pin name.
 proc group {pin} {
   set name [get_full_name $pin]
+  if {![string match */* $name]} {
+    regsub -all {\[[0-9]+\]} $name {[*]} name
+    return $name
+  }
   set cell [get_cells -of_objects $pin]
   if {[get_property $cell ref_name] eq $::env(MACRO_NAME)} {
     regsub {u_[a-z]+_[0-9a-z_]+\.u_macro/} $name {MACRO/} name
@@ -27,7 +41,7 @@ proc group {pin} {
   return $name
 }
 
-set ends [find_timing_paths -path_delay max -corner ss -slack_max 0 \
+set ends [find_timing_paths -path_delay max -corner ss -slack_max $limit \
             -group_path_count 1000000 -endpoint_path_count 1]
 set classes {}
 foreach end $ends {
@@ -46,7 +60,7 @@ dict for {key value} $classes {
   lappend rows [list {*}$value {*}$key]
 }
 set file [open $::env(MAP_REPORT) w]
-puts $file "[file tail $::env(MAP_ODB)], [file tail $::env(MAP_SDC)], corner ss, failing setup endpoints [llength $ends]"
+puts $file "[file tail $::env(MAP_ODB)], [file tail $::env(MAP_SDC)], corner ss, setup endpoints under $limit ps: [llength $ends]"
 puts $file [format "%8s %10s  %s" count worst "start group -> end group"]
 foreach row [lsort -real -index 1 $rows] {
   lassign $row count worst start finish
