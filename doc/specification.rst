@@ -424,6 +424,138 @@ The lanes, the merge and the output carry most of it, and all three scale
 with ``LANES``. Fewer lanes would shrink the tile but miss the 28 MACs per
 cycle at 32-element rows, so 32 lanes stays.
 
+Speed grade 1.2 GHz
+-------------------
+
+Memory at 9.6 Gb/s per pin delivers 64 bits x 9.6 Gb/s = 76.8 GB/s, or 512
+bits per cycle at 1.2 GHz. The 1.2 GHz grade of the tile, level
+``penghu_agg_1g2``, serves it. It has the function, the 32 lanes, the ten
+macros, the ports with their cycle behaviour, the outline, the macro row, the
+pins and the grid of release 1.0, so the chip floorplan that holds 64 tiles
+takes it unchanged. The top module stays ``penghu_agg``, and the define
+``PENGHU_AGG_1G2`` in the grade's design description (designs/penghu_agg_1g2.json)
+selects the deeper pipelines. Without the define the RTL is release 1.0's.
+
+=====================  ======================================================
+Item                   Value
+=====================  ======================================================
+Clock                  ``clk``, 833.3 ps in ``func``, 10 ns in ``shift``
+Uncertainty, corners   As release 1.0: 30 ps setup, 8 ps hold, SS, FF and
+                       TT, 5% derates and 10% on the SRAMs
+Port budgets           As release 1.0 in picoseconds (450, 400, 550 and 500
+                       ps in ``func``, 5 ns in ``shift``)
+Port-register skew     5% of the period, 41.7 ps, designed to 36 ps
+SRAM clock lead at FF  At least 40 ps over each macro's earliest launching
+                       register, at most 70 ps over its latest
+SRAM power assumed     3.6 mW each, 3 mW scaled with the clock
+Cells                  Planned 65,000, ceiling 130,000
+=====================  ======================================================
+
+The port budgets are the chip's time outside the tile, mostly wire across a
+floorplan that does not change, so they keep their values in picoseconds and
+the tile's share of each port path is 167 ps shorter. The registers at the
+pins take that up. The ``out_ready`` capture flop, the output queue's pop and
+the ``in_ready`` flop keep their depth, so the ports behave cycle for cycle as
+in release 1.0. Only the depth from an edge to its result beat grows, and no
+rule at the ports fixes it.
+
+Pipeline of the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+==========  ==========================================================  ==========
+Stage       Work                                                        Unit
+==========  ==========================================================  ==========
+I0 to I2    As release 1.0                                              issue,
+                                                                        window
+I3          Element byte i to lane i; weight, first flag and valid      lanes
+            bits copied into each slice of 4 lanes
+I4a         Booth digits 0 and 1 and digits 2 and 3 of the weight, two  lane
+            12-bit half products
+I4b         Product as high half x 16 + low half                        lane
+I5          ``acc = first ? product : acc + product``, the select after lane
+            the adder, from the slice's own first-flag register
+F           The accumulators hold a finished run; flush to the merge    lanes
+A0          Flush queue head or readout pointer, port arbitration,      merge
+            written-bit test, pop, readout credit
+M0          SRAM pins driven from the pin registers, one copy of        merge
+            enable, write and address per macro pair; capture source
+            chosen
+M1          SRAM access, capture of the row, of the write-back stage's  merge
+            sum or of zero; the flush's sum leaves the queue
+M2          Row + sum and write-back sum + sum side by side, the select merge
+            last
+M3          Write back from the pins                                    merge
+R1 to R3    Readout tag and capture, shift decoded at R2                merge,
+                                                                        output
+S1, S2      Shift with round decision, increment and saturate           output
+==========  ==========================================================  ==========
+
+Lanes. The lanes stand in slices of four. Each slice has its own copies of
+the weight, the first flag and every stage's valid bit, loaded from the single
+gather registers beside the window macros, so no register drives the logic of
+more than four lanes, and each stage of a slice is behind a clock gate whose
+enable is the slice's valid bit of the stage before. The multiply takes two
+stages. The accumulate loop holds only the adder and the first-edge select.
+
+Merge. The arbitration of release 1.0 stays whole, but its result is
+registered into the pin registers, so the macros act one cycle after the
+decision. The write that the arbitration gives priority to is that of the
+flush now in M2, which reaches the pins as M3 in the next cycle. A
+read-add-write still takes 4 cycles at the pins, from the read at M0 in cycle
+c to the write at M3 in cycle c+3, and the forwarding cases are those of
+release 1.0: a flush one cycle behind another of its row adds onto the write-
+back stage's sum, and one two cycles behind captures that sum in place of the
+row it read, which the write-back stage held in M3 in that cycle. A first
+flush captures zero. The adders then start from registers: the row register,
+the write-back register and the flush's sum, which leaves the queue at M1. The
+only one-cycle loop is the write-back sum through its adder and the select.
+An interval is complete once its last write has been decided, and a readout
+decided from the next cycle on reaches the pins after that write.
+
+Scaling. The merge presents a beat's shift one cycle ahead of the beat. The
+output unit decodes it into a one-hot select and a limit mask and registers
+both once for each group of four lanes, so that stage S1 starts from
+registers next to its lanes.
+
+Edge queue. Each 8-bit field of the edge read (destination, slot, weight) has
+its own one-hot copies of the entry and edge read pointers, beside the binary
+pointers that drive the control.
+
+Credits at the new depths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================  ==============  ==============  ================
+Loop                              Release 1.0     Grade           Effect
+================================  ==============  ==============  ================
+Flush credits (2)                 9 cycles        10 cycles       Runs of 5 edges
+                                                                  or more never
+                                                                  wait
+Flush queue entry, pop to last    2 cycles        2 cycles        Rewritten no
+read of its sum                                                   earlier than 9
+                                                                  cycles after
+                                                                  the pop
+Readout credits (6)               5 cycles        6 cycles        One read per
+                                                                  cycle, with no
+                                                                  spare credit
+Edge queue over a FEATURE block   48 edges        48 edges        Unchanged
+================================  ==============  ==============  ================
+
+A flush queue entry is rewritten no earlier than its credit's way round the
+loop allows: the pop in cycle t returns the credit at t+1, the issue stage can
+use it at t+2, and six register stages lie between the issue and the push.
+The flush's sum is read at M1, two cycles after the pop, as in release 1.0.
+The readout loop runs from the decision through the three readout stages, the
+push into the output queue and the pop, so a seventh stage in flight would cut
+the readout to 6 reads in 7 cycles.
+
+Outline and utilization
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade keeps release 1.0's outline, so its starting utilization is what its
+cells give in that outline rather than 56%. The outline is fixed so that the
+tile drops into the chip floorplan unchanged, and its die cost is that of the
+1.0 tile.
+
 Verification
 ------------
 

@@ -77,13 +77,14 @@ Design area after placement                     23,550 um2      24,191 um2
 
 Repair brings both to zero slack at placement, so the WNS alone says
 little. The count of endpoints under 60 ps shows the change: with release
-1.0's RTL every class of run 10a is still within 60 ps of failing, with the
-grade's RTL 15 of the 29 are ``scan_out`` paths from chain ends anywhere on
-the die, and 14 are the sum bits of one lane,
+1.0's RTL every class of run 10a is still within 60 ps of failing. With the
+grade's RTL, 13 of the 29 are ``scan_out`` paths from chain ends anywhere on
+the die and one a ``scan_in`` path, one is a weight copy to its half
+products (+57.6 ps), and 14 are the sum bits of one lane,
 ``u_lanes.g_slice[4].g_lane[0]``, whose ``product[1]`` register the placer
-put at the west edge, 220 um from its adder at the east edge. The lane
-paths elsewhere have 90 ps or more, the merge and scaling paths more than
-60 ps. The chain ends move beside the south pins in the grade's scan
+put at the west edge, 220 um from its adder at the east edge (+5.1 ps). The
+lane paths elsewhere have 90 ps or more, the merge and scaling paths more
+than 60 ps. The chain ends move beside the south pins in the grade's scan
 stitching. Hold is repaired after the clock tree.
 
 Not run here: the clock tree, routing and any sign-off check beyond the
