@@ -42,3 +42,21 @@ the start of the first ECO round, and its ECO rows on each round's estimate
 after repair. The first round's route failed with 475 violations in the
 same session; (s) is the same round routed in sessions of its own (commit
 ``33b56c4``), which the release run used.
+
+1.2 GHz grade
+-------------
+
+Runs from 10 on are of the level ``penghu_agg_1g2`` (833.3 ps), with the same
+columns.
+
+=====  =============================  ================  ==========  ==========  ===========  ==========  =======  ============
+Run    Change                         Stage reached     WNS, ps     TNS, ps     Hold, ps     Overflow    DRC      Area, um2
+=====  =============================  ================  ==========  ==========  ===========  ==========  =======  ============
+10a    Release 1.0 timed at 833.3 ps  timing only       -151.9      n/a         not timed    n/a         n/a      23,957
+10b    Release RTL, grade settings    detailed place    +1.1        0           -6.9 (FF)    n/a         n/a      23,550
+10b    Grade RTL                      synthesis         n/a         n/a         n/a          n/a         n/a      8,965 cells
+10b    Grade RTL                      detailed place    +2.4        0           -0.7 (FF)    n/a         n/a      24,191
+=====  =============================  ================  ==========  ==========  ===========  ==========  =======  ============
+
+Run 10a's WNS is on release 1.0's extracted parasitics with propagated
+clocks; its TNS was not summed. Run 10b's placements have ideal clocks.
