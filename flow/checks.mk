@@ -38,3 +38,25 @@ sram-lead-selftest: $(BUILD)/final.odb $(BUILD)/final_ff.spef
 	fi; \
 	grep -e "^$(SRAM_LEAD_SPOIL) " -e "^FAIL" $(SRAM_LEAD_SELFTEST)/run.log
 	@echo "selftest: the late clock at $(SRAM_LEAD_SPOIL) was caught"
+
+# chain ends
+# A level that sets SCAN_END_REACH holds each chain's end near its scan_out
+# pin, and its floorplan self-test also moves the end of chain 0 to the east
+# side of a copy of the placed database, passing only when the check fails
+# on it.
+ifdef SCAN_END_REACH
+.PHONY: check-floorplan-chain-selftest
+
+check-floorplan-selftest: check-floorplan-chain-selftest
+
+check-floorplan-chain-selftest: $(BUILD)/2_floorplan.odb $(BUILD)/4_2_dpl.odb
+	@mkdir -p $(BUILD)/selftest
+	@$(CHECK_FLOORPLAN) --spoil chain --placed $(BUILD)/4_2_dpl.odb --output $(BUILD)/selftest/chain.odb \
+	  > $(BUILD)/selftest/chain.spoil.log 2>&1 || { echo "selftest: cannot spoil chain"; exit 1; }
+	@$(CHECK_FLOORPLAN) --floorplan $(BUILD)/2_floorplan.odb --placed $(BUILD)/selftest/chain.odb \
+	  > $(BUILD)/selftest/chain.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^MISS chain" $(BUILD)/selftest/chain.log; then \
+	  echo "selftest: the chain defect was not caught (exit $$status)"; exit 1; \
+	fi; \
+	grep "^MISS chain" $(BUILD)/selftest/chain.log
+endif

@@ -266,6 +266,46 @@ def check_scan(block, stage):
         miss("scan", f"{stage} has {len(open_pins)} open scan pins, such as {open_pins[:3]}")
 
 
+def chain_end(block, bterm):
+    """The scan flop that drives a scan output, through buffers and inverters."""
+    net = bterm.getNet()
+    for _ in range(8):
+        if net is None:
+            return None
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return None
+        inst = drivers[0].getInst()
+        if inst.getMaster().getName().startswith("SDFH"):
+            return inst
+        inputs = [iterm for iterm in inst.getITerms() if iterm.isInputSignal() and iterm.getNet() is not None
+                  and iterm.getNet().getSigType() not in ("POWER", "GROUND")]
+        if len(inputs) != 1:
+            return None
+        net = inputs[0].getNet()
+    return None
+
+
+def check_chain_ends(block, reach):
+    count, farthest = 0, (0.0, None)
+    while block.findBTerm(f"scan_out[{count}]") is not None:
+        count += 1
+    for chain in range(count):
+        name = f"scan_out[{chain}]"
+        bterm = block.findBTerm(name)
+        inst = chain_end(block, bterm)
+        if inst is None:
+            miss("chain", f"{name} is driven by no scan flop")
+            continue
+        box = inst.getBBox()
+        x, y = pin_center(bterm)
+        distance = um(block, abs((box.xMin() + box.xMax()) / 2 - x) + abs((box.yMin() + box.yMax()) / 2 - y))
+        farthest = max(farthest, (distance, name))
+        if distance > reach:
+            miss("chain", f"{name} ends on {inst.getName()}, {distance:.1f} um from its pin, beyond {reach} um")
+    print(f"{count} chain ends, the farthest {farthest[0]:.1f} um from its pin ({farthest[1]}), reach {reach} um")
+
+
 def check_vt(block, stage):
     cells = [inst for inst in block.getInsts()
              if not inst.getMaster().isBlock() and inst.getMaster().getType() not in ("CORE_WELLTAP", "CORE_SPACER")]
@@ -294,6 +334,10 @@ def spoil(defect, placed, output):
         odb.dbBox.destroy(box)
         x = die.xMax() // 2
         odb.dbBox_create(bpin, layer, x, die.yMax() - width, x + height, die.yMax())
+    elif defect == "chain":
+        inst = chain_end(block, block.findBTerm("scan_out[0]"))
+        core = block.getCoreArea()
+        inst.setLocation(core.xMax() - 20 * block.getDbUnitsPerMicron(), core.yMin() + 60 * block.getDbUnitsPerMicron())
     elif defect == "slvt":
         for inst in block.getInsts():
             name = inst.getMaster().getName()
@@ -312,7 +356,7 @@ def main():
     parser.add_argument("--placed", required=True, help="4_2_dpl.odb")
     parser.add_argument("--settings", default="flow/floorplan.cfg")
     parser.add_argument("--limits", default="signoff/penghu_agg.limits.toml")
-    parser.add_argument("--spoil", choices=["macro", "pin", "slvt"])
+    parser.add_argument("--spoil", choices=["macro", "pin", "slvt", "chain"])
     parser.add_argument("--output")
     args = parser.parse_args()
 
@@ -338,6 +382,8 @@ def main():
         check_rows(placed, boxes)
     check_layers(settings, args.limits)
     check_scan(placed, "placement")
+    if "SCAN_END_REACH" in os.environ:
+        check_chain_ends(placed, float(os.environ["SCAN_END_REACH"]))
     check_vt(placed, "placement")
 
     for line in misses:

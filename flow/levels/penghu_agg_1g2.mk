@@ -8,3 +8,11 @@
 export CLOCK_PERIOD = 833.3
 export FUNC_SDC     = constraints/penghu_agg_1g2/func.sdc
 export SDC_FILE     = constraints/penghu_agg_1g2/flow.sdc
+
+# scan chain ends
+# In functional mode scan_out keeps a 500 ps output budget and sign-off
+# holds the registers of both scan ports to the mean clock arrival, so the
+# first and the last flop of every chain stand beside the south pins, at
+# most this far from their pin (um).
+export SCAN_END_REACH = 40
+

@@ -69,6 +69,84 @@ set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} {
   incr chain_count
 }
+
+# chain ends beside the south pins
+# With a reach set, both ends of every chain are taken from the flops
+# nearest the scan pins, since sign-off holds the registers of scan_in and
+# scan_out to the mean clock arrival in functional mode. They come out of
+# the order and are paired with the pins west to east. Port registers of
+# the other ports and the reset capture flop are passed over, since each
+# already serves a port of its own.
+if {[info exists ::env(SCAN_END_REACH)]} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![string match scan_* [get_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_* [get_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set at_ports {}
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    if {[$end is_check]} {
+      dict set at_ports [get_full_name [get_cells -of_objects [[$end target_clk_path] pin]]] 1
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    dict set at_ports [get_full_name [get_cells -of_objects $pin]] 1
+  }
+
+  set scan_pins {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+      set box [[$block findBTerm $name] getBBox]
+      lappend scan_pins [list $name [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+
+  set nearest {}
+  foreach member $order {
+    set inst [lindex $member 0]
+    if {[dict exists $at_ports [$inst getName]]
+        || [llength [[[$inst findITerm QN] getNet] getBTerms]] || [llength [[[$inst findITerm D] getNet] getBTerms]]} {
+      continue
+    }
+    set x [expr {[lindex $member 2] + [$core xMin]}]
+    set y [expr {[lindex $member 3] + [$core yMin]}]
+    set distance ""
+    foreach pin $scan_pins {
+      set reach [expr {abs($x - [lindex $pin 1]) + abs($y - [lindex $pin 2])}]
+      if {$distance eq "" || $reach < $distance} {
+        set distance $reach
+      }
+    }
+    lappend nearest [list $distance $member]
+  }
+  if {[llength $nearest] < [llength $scan_pins]} {
+    utl::error FLW 34 "[llength $nearest] flops can end a chain, [llength $scan_pins] chain ends"
+  }
+  set picked [lmap entry [lrange [lsort -integer -index 0 $nearest] 0 [llength $scan_pins]-1] {lindex $entry 1}]
+
+  set chain_ends {}
+  foreach pin [lsort -integer -index 1 $scan_pins] member [lsort -integer -index 2 $picked] {
+    set x [expr {[lindex $member 2] + [$core xMin]}]
+    set y [expr {[lindex $member 3] + [$core yMin]}]
+    set distance [expr {(abs($x - [lindex $pin 1]) + abs($y - [lindex $pin 2])) / double($dbu)}]
+    dict set chain_ends [lindex $pin 0] [list $member $distance]
+  }
+  set taken {}
+  foreach member $picked {
+    dict set taken [[lindex $member 0] getName] 1
+  }
+  set order [lmap member $order {
+    if {[dict exists $taken [[lindex $member 0] getName]]} continue
+    set member
+  }]
+}
 set total [llength $order]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -145,29 +223,37 @@ set chain 0
 set length 0
 set crossings 0
 foreach members $chains {
-  # The chain ends on the last flop whose output is no port, and preferably
-  # not on one that captures an input port (the reset capture flop among them).
-  set index -1
-  foreach rule {strict output} {
-    for {set candidate [expr {[llength $members] - 1}]} {$candidate >= 0} {incr candidate -1} {
-      set inst [lindex $members $candidate 0]
-      if {[drives_port [[$inst findITerm QN] getNet]]} {
-        continue
+  if {[info exists chain_ends]} {
+    lassign [dict get $chain_ends "scan_in\[$chain\]"] first first_distance
+    lassign [dict get $chain_ends "scan_out\[$chain\]"] last last_distance
+    set members [concat [list $first] $members [list $last]]
+    utl::info FLW 33 [format "chain %d starts on %s, %.1f um from scan_in\[%d\], and ends on %s, %.1f um from scan_out\[%d\]" \
+      $chain [[lindex $first 0] getName] $first_distance $chain [[lindex $last 0] getName] $last_distance $chain]
+  } else {
+    # The chain ends on the last flop whose output is no port, and preferably
+    # not on one that captures an input port (the reset capture flop among them).
+    set index -1
+    foreach rule {strict output} {
+      for {set candidate [expr {[llength $members] - 1}]} {$candidate >= 0} {incr candidate -1} {
+        set inst [lindex $members $candidate 0]
+        if {[drives_port [[$inst findITerm QN] getNet]]} {
+          continue
+        }
+        if {$rule eq "strict" && [drives_port [[$inst findITerm D] getNet]]} {
+          continue
+        }
+        set index $candidate
+        break
       }
-      if {$rule eq "strict" && [drives_port [[$inst findITerm D] getNet]]} {
-        continue
+      if {$index >= 0} {
+        break
       }
-      set index $candidate
-      break
     }
-    if {$index >= 0} {
-      break
+    if {$index < 0} {
+      utl::error FLW 32 "chain $chain has no flop that can drive scan_out"
     }
+    set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
   }
-  if {$index < 0} {
-    utl::error FLW 32 "chain $chain has no flop that can drive scan_out"
-  }
-  set members [concat [lreplace $members $index $index] [list [lindex $members $index]]]
 
   set previous [port_net $block "scan_in\[$chain\]"]
   set previous_xy {}
