@@ -69,6 +69,17 @@ def check_utilization(block, settings):
         master = inst.getMaster()
         cell_area += um(block, master.getWidth()) * um(block, master.getHeight())
     utilization = 100.0 * cell_area / core_area
+    if "UTILIZATION_CEILING" in os.environ:
+        # the outline is held and the utilization follows the cells
+        ceiling = float(os.environ["UTILIZATION_CEILING"])
+        reason = os.environ.get("UTILIZATION_CEILING_REASON", "").strip()
+        if not reason:
+            miss("utilization", "the ceiling has no reason in the settings")
+        print(f"utilization at floorplan {utilization:.2f}% of the fixed core {um(block, core.dx()):.3f} x "
+              f"{um(block, core.dy()):.3f} um (ceiling {ceiling}%: {reason})")
+        if utilization > ceiling:
+            miss("utilization", f"{utilization:.2f}% is above the ceiling of {ceiling}%")
+        return
     target = float(settings["CORE_UTILIZATION"])
     print(f"utilization at floorplan {utilization:.2f}% (target {target}%)")
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
@@ -286,24 +297,47 @@ def chain_end(block, bterm):
     return None
 
 
+def chain_start(block, bterm):
+    """The scan flop whose scan input a scan input port reaches, through buffers and inverters."""
+    nets = [bterm.getNet()]
+    for _ in range(8):
+        found, following = [], []
+        for net in nets:
+            if net is None:
+                continue
+            for iterm in net.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                inst = iterm.getInst()
+                name = inst.getMaster().getName()
+                if name.startswith("SDFH") and iterm.getMTerm().getName() == "SI":
+                    found.append(inst)
+                elif re.match(r"^(BUF|INV|HB)", name):
+                    following += [other.getNet() for other in inst.getITerms() if other.isOutputSignal()]
+        if found:
+            return found[0] if len(found) == 1 else None
+        nets = following
+    return None
+
+
 def check_chain_ends(block, reach):
     count, farthest = 0, (0.0, None)
     while block.findBTerm(f"scan_out[{count}]") is not None:
         count += 1
     for chain in range(count):
-        name = f"scan_out[{chain}]"
-        bterm = block.findBTerm(name)
-        inst = chain_end(block, bterm)
-        if inst is None:
-            miss("chain", f"{name} is driven by no scan flop")
-            continue
-        box = inst.getBBox()
-        x, y = pin_center(bterm)
-        distance = um(block, abs((box.xMin() + box.xMax()) / 2 - x) + abs((box.yMin() + box.yMax()) / 2 - y))
-        farthest = max(farthest, (distance, name))
-        if distance > reach:
-            miss("chain", f"{name} ends on {inst.getName()}, {distance:.1f} um from its pin, beyond {reach} um")
-    print(f"{count} chain ends, the farthest {farthest[0]:.1f} um from its pin ({farthest[1]}), reach {reach} um")
+        for name, find in ((f"scan_in[{chain}]", chain_start), (f"scan_out[{chain}]", chain_end)):
+            bterm = block.findBTerm(name)
+            inst = find(block, bterm) if bterm is not None else None
+            if inst is None:
+                miss("chain", f"{name} reaches no single scan flop")
+                continue
+            box = inst.getBBox()
+            x, y = pin_center(bterm)
+            distance = um(block, abs((box.xMin() + box.xMax()) / 2 - x) + abs((box.yMin() + box.yMax()) / 2 - y))
+            farthest = max(farthest, (distance, name))
+            if distance > reach:
+                miss("chain", f"{name} is served by {inst.getName()}, {distance:.1f} um from its pin, beyond {reach} um")
+    print(f"{2 * count} chain ends, the farthest {farthest[0]:.1f} um from its pin ({farthest[1]}), reach {reach} um")
 
 
 def check_vt(block, stage):

@@ -16,3 +16,10 @@ export SDC_FILE     = constraints/penghu_agg_1g2/flow.sdc
 # most this far from their pin (um).
 export SCAN_END_REACH = 40
 
+# floorplan check
+# The grade keeps release 1.0's core of 240.84 x 172.80 um, and its added
+# pipeline registers take the utilization from 56% to about 57 to 58%. The
+# check holds it to a ceiling instead of the target. At 59% the placer needs
+# a density of about 0.54 (0.51 at 56% in release 1.0), under PLACE_DENSITY.
+export UTILIZATION_CEILING        = 59
+export UTILIZATION_CEILING_REASON = the outline is fixed so that the tile drops into the chip floorplan unchanged
