@@ -2,7 +2,9 @@
 
 # sram clock lead
 # The macros' clock must lead their launching registers by SRAM_LEAD_MIN at
-# FF on the routed database and its extracted parasitics.
+# FF on the routed database and its extracted parasitics. A level that sets
+# SRAM_LEAD_LATEST_MAX bounds it on both sides instead: the lead over the
+# earliest register by SRAM_LEAD_EARLIEST_MIN, over the latest by the maximum.
 SRAM_LEAD_REPORT = $(BUILD)/reports/final_sram_lead.rpt
 
 sram-lead: $(BUILD)/final.odb $(BUILD)/final_ff.spef
@@ -20,6 +22,48 @@ sram-lead: $(BUILD)/final.odb $(BUILD)/final_ff.spef
 SRAM_LEAD_SPOIL = u_merge.u_mrg_0.u_macro
 SRAM_LEAD_SELFTEST = $(BUILD)/sram_lead_selftest
 
+ifdef SRAM_LEAD_LATEST_MAX
+# With both bounds the self-test spoils two copies of the FF parasitics and
+# passes only when the check fails on each for its own bound: 0.2 pF at the
+# clock pin of u_mrg_0's macro takes its lead over the earliest register
+# under the minimum, and 0.2 pF at the clock pin of its latest register, as
+# a clean run reports it, takes its lead over the latest above the maximum.
+# $(call spoil_spef,INSTANCE,PIN,FROM,TO)
+spoil_spef = awk -v inst="$(1)" -v pin=$(2) -v extra=0.2 ' \
+  /^\*NAME_MAP/ { names = 1 } \
+  /^\*(PORTS|D_NET)/ { names = 0 } \
+  names && NF == 2 { name = $$2; gsub(/\\/, "", name); if (name == inst) node = $$1 ":" pin } \
+  node != "" && NF == 3 && $$1 ~ /^[0-9]+$$/ && $$2 == node { $$3 += extra; spoiled++ } \
+  { print } \
+  END { exit spoiled != 1 }' $(3) > $(4)
+
+sram-lead-selftest: $(BUILD)/final.odb $(BUILD)/final_ff.spef
+	@rm -rf $(SRAM_LEAD_SELFTEST) && mkdir -p $(SRAM_LEAD_SELFTEST)/clean $(SRAM_LEAD_SELFTEST)/early $(SRAM_LEAD_SELFTEST)/late
+	@for run in clean early late; do ln -s $(abspath $(BUILD)/final.odb) $(SRAM_LEAD_SELFTEST)/$$run/final.odb; done
+	@ln -s $(abspath $(BUILD)/final_ff.spef) $(SRAM_LEAD_SELFTEST)/clean/final_ff.spef
+	@BUILD=$(SRAM_LEAD_SELFTEST)/clean $(OPENROAD) $(SCRIPTS)/sram_lead.tcl > $(SRAM_LEAD_SELFTEST)/clean/run.log 2>&1; \
+	register=$$(awk '$$1 == "$(SRAM_LEAD_SPOIL)" { print $$6 }' $(SRAM_LEAD_SELFTEST)/clean/run.log); \
+	if [ -z "$$register" ] || [ "$$register" = "-" ]; then \
+	  echo "selftest: no latest register of $(SRAM_LEAD_SPOIL) in the clean run"; exit 1; \
+	fi; \
+	$(call spoil_spef,$(SRAM_LEAD_SPOIL),$(MACRO_CLOCK_PIN),$(BUILD)/final_ff.spef,$(SRAM_LEAD_SELFTEST)/early/final_ff.spef) \
+	  || { echo "selftest: cannot add the load at $(SRAM_LEAD_SPOIL)/$(MACRO_CLOCK_PIN)"; exit 1; }; \
+	$(call spoil_spef,$${register%/*},$${register##*/},$(BUILD)/final_ff.spef,$(SRAM_LEAD_SELFTEST)/late/final_ff.spef) \
+	  || { echo "selftest: cannot add the load at $$register"; exit 1; }; \
+	for run in early late; do \
+	  case $$run in \
+	    early) reason="^FAIL $(SRAM_LEAD_SPOIL): lead_earliest .* under" ;; \
+	    late) reason="^FAIL $(SRAM_LEAD_SPOIL): lead_latest .* over" ;; \
+	  esac; \
+	  BUILD=$(SRAM_LEAD_SELFTEST)/$$run $(OPENROAD) $(SCRIPTS)/sram_lead.tcl > $(SRAM_LEAD_SELFTEST)/$$run/run.log 2>&1; \
+	  status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q "$$reason" $(SRAM_LEAD_SELFTEST)/$$run/run.log; then \
+	    echo "selftest: the $$run spoil at $(SRAM_LEAD_SPOIL) was not caught (exit $$status)"; exit 1; \
+	  fi; \
+	  grep -e "^$(SRAM_LEAD_SPOIL) " -e "^FAIL" $(SRAM_LEAD_SELFTEST)/$$run/run.log; \
+	done
+	@echo "selftest: both bounds caught at $(SRAM_LEAD_SPOIL)"
+else
 sram-lead-selftest: $(BUILD)/final.odb $(BUILD)/final_ff.spef
 	@rm -rf $(SRAM_LEAD_SELFTEST) && mkdir -p $(SRAM_LEAD_SELFTEST)
 	@ln -s $(abspath $(BUILD)/final.odb) $(SRAM_LEAD_SELFTEST)/final.odb
@@ -38,6 +82,7 @@ sram-lead-selftest: $(BUILD)/final.odb $(BUILD)/final_ff.spef
 	fi; \
 	grep -e "^$(SRAM_LEAD_SPOIL) " -e "^FAIL" $(SRAM_LEAD_SELFTEST)/run.log
 	@echo "selftest: the late clock at $(SRAM_LEAD_SPOIL) was caught"
+endif
 
 # chain ends
 # A level that sets SCAN_END_REACH holds each chain's end near its scan_out

@@ -16,6 +16,14 @@ export SDC_FILE     = constraints/penghu_agg_1g2/flow.sdc
 # most this far from their pin (um).
 export SCAN_END_REACH = 40
 
+# sram clock lead
+# The lead at FF over each macro's earliest launching register sets hold and
+# the lead over its latest sets setup at SS, so both are bounded (ps). The
+# clock tree steers the middle of the two to the target.
+export SRAM_LEAD_EARLIEST_MIN = 40
+export SRAM_LEAD_LATEST_MAX   = 70
+export SRAM_LEAD_MIDDLE       = 55
+
 # floorplan check
 # The grade keeps release 1.0's core of 240.84 x 172.80 um, and its added
 # pipeline registers take the utilization from 56% to about 57 to 58%. The

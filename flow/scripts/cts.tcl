@@ -183,6 +183,37 @@ proc taps {} {
 
 set lead_target [expr {$::env(SRAM_LEAD) * 1e-12}]
 set lead_ceiling [expr {$lead_target + 15e-12}]
+
+# With both bounds set, the lead over the earliest launching register is held
+# at or above the floor for hold and the lead over the latest at or below the
+# top for setup. A tap moves both leads alike, so the search steers their
+# middle to SRAM_LEAD_MIDDLE and leaves the spread to the register tree.
+if {[info exists ::env(SRAM_LEAD_LATEST_MAX)]} {
+  set lead_floor [expr {$::env(SRAM_LEAD_EARLIEST_MIN) * 1e-12}]
+  set lead_top [expr {$::env(SRAM_LEAD_LATEST_MAX) * 1e-12}]
+  set lead_target [expr {$::env(SRAM_LEAD_MIDDLE) * 1e-12}]
+  set lead_tolerance 7.5e-12
+  if {$lead_target < $lead_floor || $lead_target > $lead_top} {
+    utl::error FLW 64 "the sram lead target $::env(SRAM_LEAD_MIDDLE) ps is outside $::env(SRAM_LEAD_EARLIEST_MIN) to $::env(SRAM_LEAD_LATEST_MAX) ps"
+  }
+}
+
+# the earliest and the latest launching register at FF: {pin arrival pin arrival}
+proc lead_ends {inst} {
+  global launch
+  update_timing
+  set ends {}
+  foreach pin [dict get $launch [$inst getName]] {
+    lappend ends [list [get_full_name $pin] [clock_arrival $pin ff min]]
+  }
+  set ends [lsort -real -index 1 $ends]
+  return [concat [lindex $ends 0] [lindex $ends end]]
+}
+
+proc lead_middle {inst} {
+  lassign [lead $inst] lead_latest lead_earliest
+  return [expr {($lead_latest + $lead_earliest) / 2}]
+}
 set launch {}
 foreach inst $srams {
   dict set launch [$inst getName] [launch_pins $inst]
@@ -223,96 +254,190 @@ estimate_parasitics -placement
 # shifts the others a little and the rounds can circle without settling.
 set delays 0
 set tried {}
-for {set round 1} {$round <= 20} {incr round} {
-  set candidates [taps]
-  set moved 0
-  set short 0
-  set round_leads {}
-  dict for {feed inst} $feeds {
-    set lead_latest [lindex [lead $inst] 0]
-    set feed_inst [$block findInst $feed]
-    dict lappend tried $feed [list [[$feed_inst findITerm A] getNet] $lead_latest {*}[$feed_inst getLocation]]
-    lappend round_leads [ps $lead_latest]
-    if {$lead_latest >= $lead_target && $lead_latest <= $lead_ceiling} {
-      continue
-    }
-    # the latest tap that keeps the lead, else the port net
-    set tap [[[$block findInst $feed] findITerm A] getNet]
-    set now [net_arrival $tap]
-    set best ""
-    foreach row $candidates {
-      if {$lead_latest - ([lindex $row 1] - $now) >= $lead_target} {
-        set best $row
+if {[info exists lead_floor]} {
+  for {set round 1} {$round <= 20} {incr round} {
+    set candidates [taps]
+    set moved 0
+    set short 0
+    set round_leads {}
+    dict for {feed inst} $feeds {
+      set middle [lead_middle $inst]
+      set feed_inst [$block findInst $feed]
+      dict lappend tried $feed [list [[$feed_inst findITerm A] getNet] $middle {*}[$feed_inst getLocation]]
+      lappend round_leads [ps $middle]
+      if {abs($middle - $lead_target) <= $lead_tolerance} {
+        continue
+      }
+      # the tap that brings the middle nearest the target
+      set tap [[$feed_inst findITerm A] getNet]
+      set now [net_arrival $tap]
+      set best ""
+      foreach row $candidates {
+        set miss [expr {abs($middle - ([lindex $row 1] - $now) - $lead_target)}]
+        if {$best eq "" || $miss < [lindex $best 0]} {
+          set best [list $miss {*}$row]
+        }
+      }
+      lassign $best miss net arrival x y
+      if {$net eq [lindex $candidates 0 0] && $middle - ($arrival - $now) < $lead_target - $lead_tolerance} {
+        incr short
+      }
+      if {$net ne $tap} {
+        disconnect_pin [$tap getName] $feed/A
+        connect_pin [$net getName] $feed/A
+        $feed_inst setLocation $x $y
+        incr moved
       }
     }
-    if {$best eq ""} {
-      set best [lindex $candidates 0]
-      incr short
+    utl::info FLW 65 "round $round: middle of the sram leads [lsort -real $round_leads] ps, $moved feeds moved"
+    if {$short && !$moved} {
+      if {$delays == $::env(CTS_MAX_DELAY_BUFFERS)} {
+        break
+      }
+      insert_buffer -load_pins [root_loads] -buffer_cell $::env(CTS_ROOT_BUFFER) -location $root_location \
+        -buffer_name clkbuf_delay_$delays -net_name clknet_delay_$delays
+      incr delays
+    } elseif {!$moved} {
+      break
     }
-    lassign $best net arrival x y
+    detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+    estimate_parasitics -placement
+  }
+
+  # a feed still off the target goes back to the tap that served it best
+  set restored 0
+  dict for {feed inst} $feeds {
+    if {abs([lead_middle $inst] - $lead_target) <= $lead_tolerance} {
+      continue
+    }
+    set best ""
+    foreach row [dict get $tried $feed] {
+      set miss [expr {abs([lindex $row 1] - $lead_target)}]
+      if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss {*}$row]
+      }
+    }
+    lassign $best miss net value x y
+    set tap [[[$block findInst $feed] findITerm A] getNet]
     if {$net ne $tap} {
       disconnect_pin [$tap getName] $feed/A
       connect_pin [$net getName] $feed/A
       [$block findInst $feed] setLocation $x $y
-      incr moved
+      incr restored
     }
   }
-  utl::info FLW 62 "round $round: sram leads [lsort -real $round_leads] ps, $moved feeds moved"
-  if {$short && !$moved} {
-    if {$delays == $::env(CTS_MAX_DELAY_BUFFERS)} {
+  if {$restored} {
+    detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+    estimate_parasitics -placement
+  }
+  utl::info FLW 63 "$restored sram feeds restored to their best tap"
+
+  set sram_misses {}
+  foreach inst $srams {
+    lassign [lead $inst] lead_latest lead_earliest
+    lassign [lead_ends $inst] earliest_pin earliest latest_pin latest
+    utl::info FLW 66 [format "%s: lead at FF %s ps over %s, %s ps over %s, spread %s ps" [$inst getName] \
+      [ps $lead_earliest] $earliest_pin [ps $lead_latest] $latest_pin [ps [expr {$latest - $earliest}]]]
+    if {$lead_earliest < $lead_floor} {
+      lappend sram_misses "[$inst getName] lead_earliest [ps $lead_earliest] ps under $::env(SRAM_LEAD_EARLIEST_MIN) ps"
+    }
+    if {$lead_latest > $lead_top} {
+      lappend sram_misses "[$inst getName] lead_latest [ps $lead_latest] ps over $::env(SRAM_LEAD_LATEST_MAX) ps"
+    }
+  }
+  utl::info FLW 56 "register tree delayed by $delays buffers, [llength $sram_misses] sram lead bounds missed"
+} else {
+  for {set round 1} {$round <= 20} {incr round} {
+    set candidates [taps]
+    set moved 0
+    set short 0
+    set round_leads {}
+    dict for {feed inst} $feeds {
+      set lead_latest [lindex [lead $inst] 0]
+      set feed_inst [$block findInst $feed]
+      dict lappend tried $feed [list [[$feed_inst findITerm A] getNet] $lead_latest {*}[$feed_inst getLocation]]
+      lappend round_leads [ps $lead_latest]
+      if {$lead_latest >= $lead_target && $lead_latest <= $lead_ceiling} {
+        continue
+      }
+      # the latest tap that keeps the lead, else the port net
+      set tap [[[$block findInst $feed] findITerm A] getNet]
+      set now [net_arrival $tap]
+      set best ""
+      foreach row $candidates {
+        if {$lead_latest - ([lindex $row 1] - $now) >= $lead_target} {
+          set best $row
+        }
+      }
+      if {$best eq ""} {
+        set best [lindex $candidates 0]
+        incr short
+      }
+      lassign $best net arrival x y
+      if {$net ne $tap} {
+        disconnect_pin [$tap getName] $feed/A
+        connect_pin [$net getName] $feed/A
+        [$block findInst $feed] setLocation $x $y
+        incr moved
+      }
+    }
+    utl::info FLW 62 "round $round: sram leads [lsort -real $round_leads] ps, $moved feeds moved"
+    if {$short && !$moved} {
+      if {$delays == $::env(CTS_MAX_DELAY_BUFFERS)} {
+        break
+      }
+      insert_buffer -load_pins [root_loads] -buffer_cell $::env(CTS_ROOT_BUFFER) -location $root_location \
+        -buffer_name clkbuf_delay_$delays -net_name clknet_delay_$delays
+      incr delays
+    } elseif {!$moved} {
       break
     }
-    insert_buffer -load_pins [root_loads] -buffer_cell $::env(CTS_ROOT_BUFFER) -location $root_location \
-      -buffer_name clkbuf_delay_$delays -net_name clknet_delay_$delays
-    incr delays
-  } elseif {!$moved} {
-    break
+    detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+    estimate_parasitics -placement
   }
-  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
-  estimate_parasitics -placement
-}
 
-# a feed still under the minimum goes back to the tap that served it best,
-# the lead nearest the target within the ceiling, else the largest
-set restored 0
-dict for {feed inst} $feeds {
-  if {[lindex [lead $inst] 0] >= $::env(SRAM_LEAD_MIN) * 1e-12} {
-    continue
-  }
-  set best ""
-  foreach row [dict get $tried $feed] {
-    set value [lindex $row 1]
-    set fits [expr {$value >= $lead_target && $value <= $lead_ceiling}]
-    set score [expr {$fits ? 1.0 - abs($value - $lead_target) : $value}]
-    if {$best eq "" || $score > [lindex $best 0]} {
-      set best [list $score {*}$row]
+  # a feed still under the minimum goes back to the tap that served it best,
+  # the lead nearest the target within the ceiling, else the largest
+  set restored 0
+  dict for {feed inst} $feeds {
+    if {[lindex [lead $inst] 0] >= $::env(SRAM_LEAD_MIN) * 1e-12} {
+      continue
+    }
+    set best ""
+    foreach row [dict get $tried $feed] {
+      set value [lindex $row 1]
+      set fits [expr {$value >= $lead_target && $value <= $lead_ceiling}]
+      set score [expr {$fits ? 1.0 - abs($value - $lead_target) : $value}]
+      if {$best eq "" || $score > [lindex $best 0]} {
+        set best [list $score {*}$row]
+      }
+    }
+    if {$best eq ""} {
+      continue
+    }
+    lassign $best score net value x y
+    set tap [[[$block findInst $feed] findITerm A] getNet]
+    if {$net ne $tap} {
+      disconnect_pin [$tap getName] $feed/A
+      connect_pin [$net getName] $feed/A
+      [$block findInst $feed] setLocation $x $y
+      incr restored
     }
   }
-  if {$best eq ""} {
-    continue
+  if {$restored} {
+    detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+    estimate_parasitics -placement
   }
-  lassign $best score net value x y
-  set tap [[[$block findInst $feed] findITerm A] getNet]
-  if {$net ne $tap} {
-    disconnect_pin [$tap getName] $feed/A
-    connect_pin [$net getName] $feed/A
-    [$block findInst $feed] setLocation $x $y
-    incr restored
-  }
-}
-if {$restored} {
-  detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
-  estimate_parasitics -placement
-}
-utl::info FLW 63 "$restored sram feeds restored to their best tap"
+  utl::info FLW 63 "$restored sram feeds restored to their best tap"
 
-set leads {}
-foreach inst $srams {
-  lappend leads [ps [lindex [lead $inst] 0]]
-}
-utl::info FLW 56 "sram leads at FF [lsort -real $leads] ps, register tree delayed by $delays buffers"
-if {[tcl::mathfunc::min {*}$leads] < $::env(SRAM_LEAD_MIN)} {
-  utl::error FLW 53 "sram clock lead under $::env(SRAM_LEAD_MIN) ps at FF"
+  set leads {}
+  foreach inst $srams {
+    lappend leads [ps [lindex [lead $inst] 0]]
+  }
+  utl::info FLW 56 "sram leads at FF [lsort -real $leads] ps, register tree delayed by $delays buffers"
+  if {[tcl::mathfunc::min {*}$leads] < $::env(SRAM_LEAD_MIN)} {
+    utl::error FLW 53 "sram clock lead under $::env(SRAM_LEAD_MIN) ps at FF"
+  }
 }
 
 # port registers
@@ -649,6 +774,10 @@ close $file
 report_design_area
 
 utl::info FLW 54 [format "setup WNS at SS %s ps, hold WNS at FF %s ps" [ps $setup_wns] [ps $hold_wns]]
+if {[info exists sram_misses] && [llength $sram_misses]} {
+  write_db $::env(BUILD)/5_cts_failed.odb
+  utl::error FLW 69 "sram clock lead at FF out of bounds: [join $sram_misses {; }]"
+}
 if {$setup_wns < $::env(SETUP_WNS_LIMIT) * 1e-12} {
   write_db $::env(BUILD)/5_cts_failed.odb
   utl::error FLW 55 "setup WNS [ps $setup_wns] ps after repair is past the $::env(SETUP_WNS_LIMIT) ps limit"

@@ -3,6 +3,7 @@ set_thread_count $::env(NUM_THREADS)
 set odb $::env(BUILD)/final.odb
 set spef $::env(BUILD)/final_ff.spef
 set limit $::env(SRAM_LEAD_MIN)
+set bounded [info exists ::env(SRAM_LEAD_LATEST_MAX)]
 set expected [llength $::env(MACRO_ORDER)]
 foreach path [list $odb $spef] {
   if {![file readable $path]} {
@@ -95,6 +96,7 @@ foreach name $srams {
   set latest ""
   set earliest ""
   set latest_pin ""
+  set earliest_pin ""
   foreach pin $registers {
     set arrival [clock_arrival $pin ff min]
     if {$arrival eq ""} {
@@ -107,6 +109,7 @@ foreach name $srams {
     }
     if {$earliest eq "" || $arrival < $earliest} {
       set earliest $arrival
+      set earliest_pin [get_full_name $pin]
     }
   }
   set clock_pin [get_pins $name/$::env(MACRO_CLOCK_PIN)]
@@ -122,6 +125,18 @@ foreach name $srams {
 
   set lead_latest [expr {$latest - $sram}]
   set lead_earliest [expr {$earliest - $sram}]
+  if {$bounded} {
+    lappend leads [list [ps $lead_earliest] [ps $lead_latest]]
+    lappend rows [list $name [llength $registers] [ps $lead_latest] [ps $lead_earliest] [ps [expr {$latest - $earliest}]] \
+      $latest_pin $earliest_pin]
+    if {[ps $lead_earliest] < $::env(SRAM_LEAD_EARLIEST_MIN)} {
+      lappend failures "FAIL $name: lead_earliest [ps $lead_earliest] ps under $::env(SRAM_LEAD_EARLIEST_MIN) ps"
+    }
+    if {[ps $lead_latest] > $::env(SRAM_LEAD_LATEST_MAX)} {
+      lappend failures "FAIL $name: lead_latest [ps $lead_latest] ps over $::env(SRAM_LEAD_LATEST_MAX) ps"
+    }
+    continue
+  }
   lappend leads [ps $lead_latest]
   lappend rows [list $name [llength $registers] [ps $lead_latest] [ps $lead_earliest] $latest_pin]
   if {[ps $lead_latest] < $limit} {
@@ -130,16 +145,33 @@ foreach name $srams {
 }
 
 # report
-set lines [list "[file tail $odb] with [file tail $spef], corner ff, limit $limit ps" \
-  "lead: the latest and the earliest launching register's early clock arrival less the macro's late one" ""]
-lappend lines [format "%-30s %9s %11s %13s  %s" macro registers lead_latest lead_earliest latest_register]
-foreach row $rows {
-  lappend lines [format "%-30s %9s %11s %13s  %s" {*}$row]
+if {$bounded} {
+  set lines [list "[file tail $odb] with [file tail $spef], corner ff, lead_earliest at least\
+$::env(SRAM_LEAD_EARLIEST_MIN) ps, lead_latest at most $::env(SRAM_LEAD_LATEST_MAX) ps" \
+    "lead: the latest and the earliest launching register's early clock arrival less the macro's late one" ""]
+  lappend lines [format "%-30s %9s %11s %13s %7s  %s" macro registers lead_latest lead_earliest spread \
+    "latest_register earliest_register"]
+  foreach row $rows {
+    if {[llength $row] == 5} {
+      lappend row - -
+    }
+    lappend lines [format "%-30s %9s %11s %13s %7s  %s %s" {*}$row]
+  }
+} else {
+  set lines [list "[file tail $odb] with [file tail $spef], corner ff, limit $limit ps" \
+    "lead: the latest and the earliest launching register's early clock arrival less the macro's late one" ""]
+  lappend lines [format "%-30s %9s %11s %13s  %s" macro registers lead_latest lead_earliest latest_register]
+  foreach row $rows {
+    lappend lines [format "%-30s %9s %11s %13s  %s" {*}$row]
+  }
 }
 lappend lines ""
 lappend lines {*}$failures
 if {[llength $failures]} {
   lappend lines "FAIL sram clock lead at FF, failures: [llength $failures]"
+} elseif {$bounded} {
+  lappend lines [format "PASS sram clock lead at FF: %d macros, least lead_earliest %s ps, most lead_latest %s ps" $expected \
+    [lindex [lsort -real -index 0 $leads] 0 0] [lindex [lsort -real -index 1 $leads] end 1]]
 } else {
   lappend lines "PASS sram clock lead at FF: $expected macros, least lead_latest [lindex [lsort -real $leads] 0] ps"
 }
