@@ -192,7 +192,6 @@ if {[info exists ::env(SRAM_LEAD_LATEST_MAX)]} {
   set lead_floor [expr {$::env(SRAM_LEAD_EARLIEST_MIN) * 1e-12}]
   set lead_top [expr {$::env(SRAM_LEAD_LATEST_MAX) * 1e-12}]
   set lead_target [expr {$::env(SRAM_LEAD_MIDDLE) * 1e-12}]
-  set lead_tolerance 7.5e-12
   if {$lead_target < $lead_floor || $lead_target > $lead_top} {
     utl::error FLW 64 "the sram lead target $::env(SRAM_LEAD_MIDDLE) ps is outside $::env(SRAM_LEAD_EARLIEST_MIN) to $::env(SRAM_LEAD_LATEST_MAX) ps"
   }
@@ -213,6 +212,15 @@ proc lead_ends {inst} {
 proc lead_middle {inst} {
   lassign [lead $inst] lead_latest lead_earliest
   return [expr {($lead_latest + $lead_earliest) / 2}]
+}
+
+# How far the middle may stray from the target: what keeps 5 ps to both
+# bounds, at most 7.5 ps and at least 2.5 ps where the spread leaves no room.
+proc lead_tolerance {inst} {
+  global lead_floor lead_top
+  lassign [lead $inst] lead_latest lead_earliest
+  set room [expr {($lead_top - $lead_floor - ($lead_latest - $lead_earliest)) / 2 - 5e-12}]
+  return [expr {min(7.5e-12, max(2.5e-12, $room))}]
 }
 set launch {}
 foreach inst $srams {
@@ -262,10 +270,11 @@ if {[info exists lead_floor]} {
     set round_leads {}
     dict for {feed inst} $feeds {
       set middle [lead_middle $inst]
+      set tolerance [lead_tolerance $inst]
       set feed_inst [$block findInst $feed]
       dict lappend tried $feed [list [[$feed_inst findITerm A] getNet] $middle {*}[$feed_inst getLocation]]
       lappend round_leads [ps $middle]
-      if {abs($middle - $lead_target) <= $lead_tolerance} {
+      if {abs($middle - $lead_target) <= $tolerance} {
         continue
       }
       # the tap that brings the middle nearest the target
@@ -279,7 +288,7 @@ if {[info exists lead_floor]} {
         }
       }
       lassign $best miss net arrival x y
-      if {$net eq [lindex $candidates 0 0] && $middle - ($arrival - $now) < $lead_target - $lead_tolerance} {
+      if {$net eq [lindex $candidates 0 0] && $middle - ($arrival - $now) < $lead_target - $tolerance} {
         incr short
       }
       if {$net ne $tap} {
@@ -307,7 +316,7 @@ if {[info exists lead_floor]} {
   # a feed still off the target goes back to the tap that served it best
   set restored 0
   dict for {feed inst} $feeds {
-    if {abs([lead_middle $inst] - $lead_target) <= $lead_tolerance} {
+    if {abs([lead_middle $inst] - $lead_target) <= [lead_tolerance $inst]} {
       continue
     }
     set best ""
