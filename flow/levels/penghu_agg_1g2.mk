@@ -24,6 +24,14 @@ export SRAM_LEAD_EARLIEST_MIN = 40
 export SRAM_LEAD_LATEST_MAX   = 70
 export SRAM_LEAD_MIDDLE       = 55
 
+# port registers
+# Sign-off holds the registers of scan_in and scan_out to the mean arrival
+# in functional mode, so only scan_en, held there, is left out. The clock
+# tree aims at 36 ps against the limit of 5% of the period, 41.7 ps, to
+# leave room for routing.
+export PORT_REGISTER_SKIP = scan_en
+export PORT_SKEW_TARGET   = 36
+
 # floorplan check
 # The grade keeps release 1.0's core of 240.84 x 172.80 um, and its added
 # pipeline registers take the utilization from 56% to about 57 to 58%. The

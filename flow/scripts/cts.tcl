@@ -455,16 +455,19 @@ if {[info exists lead_floor]} {
 # gets a buffer of its own, acted on at 80% of the limit to leave room for
 # routing. The scan ports are left out, since functional mode holds scan_en
 # and the shift period is ten times longer.
+# PORT_REGISTER_SKIP narrows what is left out, and PORT_SKEW_TARGET puts a
+# tighter bar than the limit in its place, at every corner.
 proc port_registers {} {
+  set skip [expr {[info exists ::env(PORT_REGISTER_SKIP)] ? $::env(PORT_REGISTER_SKIP) : "scan_*"}]
   set inputs {}
   foreach port [all_inputs -no_clocks] {
-    if {![string match scan_* [get_name $port]]} {
+    if {![string match $skip [get_name $port]]} {
       lappend inputs $port
     }
   }
   set outputs {}
   foreach port [all_outputs] {
-    if {![string match scan_* [get_name $port]]} {
+    if {![string match $skip [get_name $port]]} {
       lappend outputs $port
     }
   }
@@ -498,16 +501,46 @@ proc port_offsets {corner} {
   return $offsets
 }
 
+# worst offset at each corner, for the log
+proc port_summary {} {
+  set words {}
+  foreach corner {ss tt ff} {
+    set worst 0
+    set worst_pin ""
+    dict for {name offset} [port_offsets $corner] {
+      if {abs($offset) > abs($worst)} {
+        set worst $offset
+        set worst_pin $name
+      }
+    }
+    lappend words "$corner [ps $worst] ps ($worst_pin)"
+  }
+  return [join $words ", "]
+}
+
 set at_ports [port_registers]
 set period [expr {[get_property [get_clocks $::env(CLOCK_PORT)] period] * 1e-12}]
 set port_bar [expr {$::env(PORT_SKEW_SHARE) * $period}]
-set index 0
-dict for {name offset} [port_offsets ss] {
-  if {$offset < -0.8 * $port_bar} {
-    insert_buffer -load_pins [get_pins $name] -buffer_cell [lindex $::env(CTS_BUFFERS) 0] \
-      -buffer_name clkbuf_port_$index -net_name clknet_port_$index
-    incr index
+set port_aim $port_bar
+set early_corners ss
+if {[info exists ::env(PORT_SKEW_TARGET)]} {
+  set port_aim [expr {$::env(PORT_SKEW_TARGET) * 1e-12}]
+  set early_corners {ss tt ff}
+  utl::info FLW 67 "[dict size $at_ports] port registers before the moves, target [ps $port_aim] ps: [port_summary]"
+}
+set early {}
+foreach corner $early_corners {
+  dict for {name offset} [port_offsets $corner] {
+    if {$offset < -0.8 * $port_aim} {
+      dict set early $name 1
+    }
   }
+}
+set index 0
+foreach name [dict keys $early] {
+  insert_buffer -load_pins [get_pins $name] -buffer_cell [lindex $::env(CTS_BUFFERS) 0] \
+    -buffer_name clkbuf_port_$index -net_name clknet_port_$index
+  incr index
 }
 if {$index} {
   detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
@@ -557,7 +590,7 @@ proc worst_slew {names} {
 set far {}
 foreach corner {ss ff tt} {
   dict for {name offset} [port_offsets $corner] {
-    if {$offset > 0.6 * $port_bar} {
+    if {$offset > 0.6 * $port_aim} {
       dict set far $name 1
     }
   }
@@ -611,7 +644,7 @@ dict for {leaf names} $groups {
     if {$slew <= $::env(CLOCK_SLEW_LIMIT) && ($best eq "" || abs($offset) < abs([lindex $best 1]))} {
       set best [list $tap $offset $slew]
     }
-    if {$offset <= 0.6 * $port_bar} {
+    if {$offset <= 0.6 * $port_aim} {
       break
     }
   }
@@ -647,6 +680,9 @@ if {$index} {
   estimate_parasitics -placement
 }
 utl::info FLW 59 "$index leaf buffers copied for late or slow registers"
+if {[info exists ::env(PORT_SKEW_TARGET)]} {
+  utl::info FLW 68 "port registers after the moves: [port_summary]"
+}
 
 # port budgets follow the tree
 set ::clock_tree_built 1
@@ -752,6 +788,18 @@ foreach corner {ss ff tt} {
   }
   puts $file [format "%s  port registers %d  worst %s ps (%s)  over %d" $corner [dict size $at_ports] \
     [ps $worst] $worst_pin $over]
+}
+if {[info exists ::env(PORT_SKEW_TARGET)]} {
+  puts $file "target [ps $port_aim] ps"
+  foreach corner {ss ff tt} {
+    set over 0
+    dict for {name offset} [port_offsets $corner] {
+      if {abs($offset) > $port_aim} {
+        incr over
+      }
+    }
+    puts $file "$corner  over the target $over"
+  }
 }
 close $file
 
