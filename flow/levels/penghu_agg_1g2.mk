@@ -8,3 +8,34 @@
 export CLOCK_PERIOD = 833.3
 export FUNC_SDC     = constraints/penghu_agg_1g2/func.sdc
 export SDC_FILE     = constraints/penghu_agg_1g2/flow.sdc
+
+# scan chain ends
+# In functional mode scan_out keeps a 500 ps output budget and sign-off
+# holds the registers of both scan ports to the mean clock arrival, so the
+# first and the last flop of every chain stand beside the south pins, at
+# most this far from their pin (um).
+export SCAN_END_REACH = 40
+
+# sram clock lead
+# The lead at FF over each macro's earliest launching register sets hold and
+# the lead over its latest sets setup at SS, so both are bounded (ps). The
+# clock tree steers the middle of the two to the target.
+export SRAM_LEAD_EARLIEST_MIN = 40
+export SRAM_LEAD_LATEST_MAX   = 70
+export SRAM_LEAD_MIDDLE       = 55
+
+# port registers
+# Sign-off holds the registers of scan_in and scan_out to the mean arrival
+# in functional mode, so only scan_en, held there, is left out. The clock
+# tree aims at 36 ps against the limit of 5% of the period, 41.7 ps, to
+# leave room for routing.
+export PORT_REGISTER_SKIP = scan_en
+export PORT_SKEW_TARGET   = 36
+
+# floorplan check
+# The grade keeps release 1.0's core of 240.84 x 172.80 um, and its added
+# pipeline registers take the utilization from 56% to about 57 to 58%. The
+# check holds it to a ceiling instead of the target. At 59% the placer needs
+# a density of about 0.54 (0.51 at 56% in release 1.0), under PLACE_DENSITY.
+export UTILIZATION_CEILING        = 59
+export UTILIZATION_CEILING_REASON = the outline is fixed so that the tile drops into the chip floorplan unchanged
