@@ -11,6 +11,11 @@ verified from this page and the reference model alone.
 The interval, shard and window scheme follows *HyGCN: A GCN Accelerator with
 Hybrid Architecture*, sections 4.3.2 and 4.3.3.
 
+The tile comes in two grades with the same ports and the same behaviour at
+them, cycle for cycle: ``penghu_agg`` at 1.0 GHz and ``penghu_agg_1g2`` at
+1.2 GHz. The 1.2 GHz grade takes more cycles from an edge to its result beat,
+and no rule on this page depends on that depth.
+
 Ports
 -----
 
