@@ -17,6 +17,18 @@ before it, and name that run. The SRAM macro has a typical view only, so every
 figure that rests on it (a path through a macro, power, IR drop) is an
 estimate and is marked as one.
 
+Grades
+------
+
+The tile has a 1.2 GHz grade, ``penghu_agg_1g2``, with the same outline, macro
+row, pins and layers, the same M9 straps and the same behaviour at the ports,
+built by ``make handoff LEVEL=penghu_agg_1g2`` into
+``build/penghu_agg_1g2/handoff/``. Both grades keep the cell name
+``penghu_agg``, because the top module is the same, so their views must never
+meet in one library or one netlist: a chip uses the views of exactly one
+grade. The grade's figures stand beside release 1.0's in the table below once
+the grade has a signed-off run; it has none yet.
+
 Views
 -----
 
