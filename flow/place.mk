@@ -39,7 +39,7 @@ check-floorplan-selftest: $(BUILD)/2_floorplan.odb $(BUILD)/4_2_dpl.odb
 	  fi; \
 	  grep "^MISS $$defect" $(BUILD)/selftest/$$defect.log; \
 	done
-	@echo "selftest: all three defects caught"
+	@echo "selftest: every defect caught"
 
 # picture of the placed design
 layout-png: $(BUILD)/4_2_dpl.odb
