@@ -6,7 +6,9 @@ feature rows and edges, multiplies each gathered source row by its INT8 edge
 weight in 32 lanes, accumulates the products per destination vertex in 24-bit
 two's complement, and sends the scaled INT8 sums east on a 256-bit stream. It
 holds ten 256 x 128 SRAMs (four for the window, six for the merge) and is
-hardened flat on ASAP7 at 1.0 GHz.
+hardened flat on ASAP7 in two grades with the same outline and ports:
+`penghu_agg` at 1.0 GHz (release 1.0) and `penghu_agg_1g2` at 1.2 GHz, for
+memory at 9.6 Gb/s per pin.
 
 ![final layout of run 09, cell density under the macro row](runs/09_final.png)
 
@@ -15,9 +17,12 @@ RECORD=--record` at commit `33b56c4`, ended in `SIGNOFF PASS` (27 checks
 passed; lock, frozen, antenna, rebuilt, levels, faults and record not
 applicable), every own check of `make signoff` passed, and
 `signoff run signoff/penghu_agg.toml --release` passed on the same build
-(`runs/09_closure.rst`). That is release 1.0, below.
+(`runs/09_closure.rst`). That is release 1.0, below. The 1.2 GHz grade is
+**not signed off**: its RTL, constraints and flow settings are in, and it
+has been placed and routed globally (runs 10a to 10c), with no whole
+sign-off run yet.
 
-## Targets and results
+## Targets and results, release 1.0
 
 Every figure is from run 09's whole `signoff run` (commit `33b56c4`,
 parasitics extracted from the routed layout) unless another run is named.
@@ -43,6 +48,33 @@ SRAMs' typical-only model and are estimates.
 | SLVT share | at most 28% of cells | 16.9% after placement (`make check-floorplan`), 15.4% of the 68,110 cells of the final netlist (counted in `final.v`) | 09 |
 | Coverage | 90% of lines and branches | 99.5% of lines, 99.3% of branches | 09 |
 | Mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100%; 1 survivor, listed below | 09 |
+
+## Targets and results, 1.2 GHz grade
+
+The grade is the level `penghu_agg_1g2`: the same function, bench, lanes,
+macros, ports, outline, pins and M9 straps, at 833.3 ps. The define
+`PENGHU_AGG_1G2` in `designs/penghu_agg_1g2.json` selects its deeper
+pipelines (`doc/specification.rst`, Speed grade 1.2 GHz). Its figures so far
+come from function checks and trial runs, none of them a sign-off run;
+timing figures are from the flow's own reports, with the flow's constraints.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock | 1.2 GHz (833.3 ps) at SS, 5% OCV, 30 ps setup uncertainty | +6.9 ps at SS after global route and repair, on release 1.0's clock tree stage; not routed in detail, not signed off | 10c (`77d63cd`) |
+| Hold | 8 ps uncertainty, every corner, both modes | +9.8 ps at FF after global route; not signed off | 10c |
+| SRAM clock lead at FF | at least 40 ps over each macro's earliest launching register, at most 70 ps over its latest | 50.8 to 64.0 ps over the latest; 17.5 to 47.7 ps over the earliest, under 40 ps for seven macros (estimate) | 10c |
+| Port register skew | 41.7 ps (5% of the period), designed to 36 ps | not measured on a built tree with the grade's rule | |
+| Clock pin slew | at most 60 ps at TT | 72.4 ps on four product registers of one lane slice | 10c |
+| Global-route overflow | none | none | 10c |
+| Sustained rate | at least 28 MACs per cycle | 31.27 (`+test=workload`), 30.61 at D = 64 | 10b (`1aa6741`) |
+| Size | planned 65,000, ceiling 130,000 | 64,367 cells after synthesis, 12,601 flops | 10b |
+| Die area | at most 43,423 um2 | 43,423 um2, release 1.0's outline | 10b |
+| Starting utilization | what the cells give in the fixed outline | 57.74% (ceiling 59% in the grade's floorplan check) | 10b |
+| SLVT share | at most 28% of cells | 17.2% after placement | HEAD |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | HEAD |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100%; 1 survivor, listed below | HEAD |
+| Release 1.0 beside it | RTL without the define equals release 1.0's | synthesized netlist identical byte for byte; `scripts/rtl_equiv.sh` against release 1.0's RTL: 37,136 points proved | 10b |
+| IR drop, power, DRC, LVS, views | as release 1.0, 3.6 mW per SRAM | not run | |
 
 ## Testbench runs
 
@@ -87,6 +119,10 @@ project needs and does not contain.
 
 `build/` holds every result. Each stage is one script that saves a checkpoint,
 and a stage runs again only when the content of one of its inputs changed.
+Every command builds release 1.0 into `build/penghu_agg/`, and with
+`LEVEL=penghu_agg_1g2` the 1.2 GHz grade into `build/penghu_agg_1g2/`, whose
+settings (`flow/levels/penghu_agg_1g2.mk`) override `flow/config.mk` and count
+as an input of every stage of the grade.
 
 | Command | Result |
 |---|---|
@@ -127,11 +163,12 @@ The test command, which CI runs, is:
 
     make ci NUM_THREADS=7
 
-It runs `signoff run --only lock,design,bench,coverage,mutants` beside the
-flow through placement (which stops on a constraint that names nothing, an
-unconstrained endpoint, an illegal macro or an unconnected supply), then
-`signoff run --early` on the placed database, the floorplan check with its
-self-test, the four-state reset simulation and the scan shift simulation.
+For both levels side by side it runs `signoff run --only
+lock,design,bench,coverage,mutants`, then the flow through placement (which
+stops on a constraint that names nothing, an unconstrained endpoint, an
+illegal macro or an unconnected supply), `signoff run --early` on the placed
+database, the floorplan check with its self-test, the four-state reset
+simulation and the scan shift simulation.
 
 The whole sign-off, `make signoff`, needs the routed layout and is not part
 of CI. From a clean checkout it takes about four hours on 12 threads when
@@ -177,6 +214,33 @@ the detailed route and later stages were not repeated from empty.
 `runs/signoff.csv` holds the figures recorded by the first run.
 
 ## Open items
+
+### 1.2 GHz grade
+
+* No detailed route, ECO, finish, views or whole sign-off run of the grade
+  exists yet, so none of its sign-off figures is measured.
+* The grade's clock tree stage (`PORT_SKEW_TARGET`, both SRAM lead bounds)
+  was not run to its end on the grade's RTL: the late-leaf move for port
+  registers diverged on the late gated domain `u_ingest.g_skid[0]`, and the
+  window macros' launching registers spread 35 to 38 ps at FF, more than the
+  30 ps between the lead bounds, so the stage stops (FLW 69) by design. Run
+  10c used release 1.0's clock tree stage instead.
+* Slice 4 of the lanes is placed split across the die (run 10c), which gives
+  the worst setup paths and four clock pins over the 60 ps slew limit.
+* Release 1.0's and the grade's SRAM tap search stand side by side in
+  `cts.tcl` as two loops, so that release 1.0's stage stays command for
+  command as it was.
+* The timing-final self-test in `flow/finish.mk` shortens the period by
+  replacing `-period 1000`, which the grade's constraints do not contain, so
+  it cannot run on the grade until the file changes; `flow/finish.mk` is an
+  input of release 1.0's ECO and later stages.
+* One mutant survives on the grade's RTL: bit 46 of one copy of the capture
+  register's forwarding from the write-back stage stuck at 0
+  (`rtl/agg_merge.sv`). The bench forwards from that stage in `review_runs`,
+  but with no sum that sets that bit; the locked bench stays as released
+  during this work, so no run was added.
+
+### Release 1.0
 
 * Each ECO round's detailed route stopped on DRT-1231 (a pin whose only
   access point lies outside the route box of the router's worker) in its
