@@ -50,7 +50,9 @@ module agg_window (
   logic [127:0] read_data_hi [2];
 
   logic         access_valid;
+`ifndef PENGHU_AGG_1G2
   logic         access_half;
+`endif
   logic [7:0]   access_weight;
   logic         access_first;
   logic         access_last;
@@ -145,7 +147,9 @@ module agg_window (
   end
 
   always_ff @(posedge clk) begin
+`ifndef PENGHU_AGG_1G2
     access_half <= read_enable[1];
+`endif
     access_weight <= issue_weight;
     access_first <= issue_first;
     access_last <= issue_last;
@@ -169,6 +173,30 @@ module agg_window (
     .gated_clk   (gather_clk)
   );
 
+`ifdef PENGHU_AGG_1G2
+  // one copy of the half select per 32 row bits, so that no copy drives the
+  // whole 256-bit row. keep stops synthesis from merging the copies.
+  logic [7:0]   access_half_copy;
+  logic [255:0] row_a;
+  logic [255:0] row_b;
+
+  assign row_a = {read_data_hi[0], read_data_lo[0]};
+  assign row_b = {read_data_hi[1], read_data_lo[1]};
+
+  for (genvar copy = 0; copy < 8; copy++) begin : g_select
+    (* keep *) always_ff @(posedge clk) begin
+      access_half_copy[copy] <= read_enable[1];
+    end
+
+    always_ff @(posedge gather_clk) begin
+      if (access_half_copy[copy]) begin
+        gather_row[32*copy +: 32] <= row_b[32*copy +: 32];
+      end else begin
+        gather_row[32*copy +: 32] <= row_a[32*copy +: 32];
+      end
+    end
+  end
+`else
   always_ff @(posedge gather_clk) begin
     if (access_half) begin
       gather_row <= {read_data_hi[1], read_data_lo[1]};
@@ -176,6 +204,7 @@ module agg_window (
       gather_row <= {read_data_hi[0], read_data_lo[0]};
     end
   end
+`endif
 
   // a half is read only when full and never written in the same cycle
   always @(posedge clk) begin
