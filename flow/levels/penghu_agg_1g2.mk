@@ -39,3 +39,12 @@ export PORT_SKEW_TARGET   = 36
 # a density of about 0.54 (0.51 at 56% in release 1.0), under PLACE_DENSITY.
 export UTILIZATION_CEILING        = 59
 export UTILIZATION_CEILING_REASON = the outline is fixed so that the tile drops into the chip floorplan unchanged
+
+# clock tree
+# The tree builder takes the clock gates for macros and balances the gated
+# trees only loosely. Each gate, and each ungated branch spreading over the
+# bar (ps), is fed from the tree ahead of the gates at a tap within the
+# reach (um), chosen to line its registers up with the others.
+export CTS_IGNORE_OBSTRUCTIONS = 1
+export CLOCK_GATE_FEED_REACH   = 120
+export CLOCK_BRANCH_SPREAD     = 30
