@@ -32,6 +32,10 @@ export SRAM_LEAD_MIDDLE       = 55
 export PORT_REGISTER_SKIP = scan_en
 export PORT_SKEW_TARGET   = 36
 
+# Late leaves are copied together and their taps moved up the tree for at
+# most this many rounds, each measured afresh.
+export LEAF_COPY_ROUNDS = 4
+
 # floorplan check
 # The grade keeps release 1.0's core of 240.84 x 172.80 um, and its added
 # pipeline registers take the utilization from 56% to about 57 to 58%. The
