@@ -102,9 +102,8 @@ estimate_parasitics -placement
 # CLOCK_BRANCH_SPREAD, gets a feed buffer on the tree ahead of the gates.
 # The feed stands at its tap, within CLOCK_GATE_FEED_REACH of the group, and
 # the tap is the one that brings the middle of the group's arrivals at SS
-# nearest a fixed target: where the latest group lands from its earliest
-# tap. Feeds moved together load their taps, so the rounds need not settle,
-# and each feed ends on the tap that served it best.
+# nearest a common target. Feeds moved together load their taps, so the
+# rounds need not settle, and each feed ends on the tap that served it best.
 if {[info exists ::env(CLOCK_GATE_FEED_REACH)]} {
   proc master_is {inst pattern} {
     return [string match $pattern [[$inst getMaster] getName]]
