@@ -32,6 +32,10 @@ export SRAM_LEAD_MIDDLE       = 55
 export PORT_REGISTER_SKIP = scan_en
 export PORT_SKEW_TARGET   = 36
 
+# Late leaves are copied together and their taps moved up the tree for at
+# most this many rounds, each measured afresh.
+export LEAF_COPY_ROUNDS = 4
+
 # floorplan check
 # The grade keeps release 1.0's core of 240.84 x 172.80 um, and its added
 # pipeline registers take the utilization from 56% to about 57 to 58%. The
@@ -39,3 +43,12 @@ export PORT_SKEW_TARGET   = 36
 # a density of about 0.54 (0.51 at 56% in release 1.0), under PLACE_DENSITY.
 export UTILIZATION_CEILING        = 59
 export UTILIZATION_CEILING_REASON = the outline is fixed so that the tile drops into the chip floorplan unchanged
+
+# clock tree
+# The tree builder takes the clock gates for macros and balances the gated
+# trees only loosely. Each gate, and each ungated branch spreading over the
+# bar (ps), is fed from the tree ahead of the gates at a tap within the
+# reach (um), chosen to line its registers up with the others.
+export CTS_IGNORE_OBSTRUCTIONS = 1
+export CLOCK_GATE_FEED_REACH   = 120
+export CLOCK_BRANCH_SPREAD     = 30
