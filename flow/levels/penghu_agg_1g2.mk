@@ -52,3 +52,8 @@ export UTILIZATION_CEILING_REASON = the outline is fixed so that the tile drops 
 export CTS_IGNORE_OBSTRUCTIONS = 1
 export CLOCK_GATE_FEED_REACH   = 120
 export CLOCK_BRANCH_SPREAD     = 30
+
+# placement
+# Global placement stays out of the rows beside the macro row, where run 10c
+# found lane slice 4 split between the west and the east ends of the die.
+export MACRO_SIDE_SOFT_BLOCKAGE = 1

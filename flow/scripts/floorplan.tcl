@@ -147,6 +147,21 @@ tapcell \
   -tapcell_master $::env(TAP_CELL) \
   -endcap_master $::env(TAP_CELL)
 
+# rows beside the macro row
+# A level that sets MACRO_SIDE_SOFT_BLOCKAGE keeps global placement out of the
+# rows west and east of the macro row, which lie far from both ends of the
+# lanes' data flow: the grade's placer split a lane slice between them. The
+# blockages are soft, so legalization and repair may still use the rows.
+if {[info exists ::env(MACRO_SIDE_SOFT_BLOCKAGE)] && $::env(MACRO_SIDE_SOFT_BLOCKAGE)} {
+  set core [$block getCoreArea]
+  foreach {lx ux} [list [$core xMin] $cut_lx $cut_ux [$core xMax]] {
+    if {$ux > $lx} {
+      set blockage [odb::dbBlockage_create $block $lx $cut_ly $ux [$core yMax]]
+      $blockage setSoft
+    }
+  }
+}
+
 # io pins
 # West and east buses run in bit order down the logic band below the macro
 # row, alternating between the two horizontal layers.
