@@ -552,9 +552,33 @@ Outline and utilization
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The grade keeps release 1.0's outline, so its starting utilization is what its
-cells give in that outline rather than 56%. The outline is fixed so that the
-tile drops into the chip floorplan unchanged, and its die cost is that of the
-1.0 tile.
+cells give in that outline rather than 56%: 57.74% in run 10b, against a
+ceiling of 59% in the grade's floorplan check. The outline is fixed so that
+the tile drops into the chip floorplan unchanged, and its die cost is that of
+the 1.0 tile. Soft blockages cover the rows west and east of the macro row,
+so that global placement keeps the lane slices in order under the row, and
+legalization and repair may still use those rows.
+
+Scan and clock tree of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off holds the registers of every port, ``scan_in`` and ``scan_out``
+among them, to 5% of the period from the mean clock arrival in functional
+mode, where ``scan_out`` also keeps its 500 ps output budget. The first and
+the last flop of each of the 16 chains are therefore taken from the flops
+nearest the south pins, at most 40 um from their pin, and the rest of each
+chain follows the placement as in release 1.0.
+
+The tree builder takes the clock gates for macros and balances the gated
+trees only loosely. In the grade, each clock gate and each ungated branch
+that spreads by more than 30 ps gets a feed buffer at a tap of the tree ahead
+of the gates, within 120 um, chosen so that its registers line up with one
+common target. The tree is built without obstruction awareness and then
+legalized, so that branch buffers stay beside their registers along the
+macro row. Port registers that stay late are moved to copies of their leaf
+buffers in batches, measured again after each round. The SRAM taps steer the
+middle of each macro's two leads to 55 ps, between the floor of 40 ps over the
+earliest launching register and the ceiling of 70 ps over the latest.
 
 Verification
 ------------
