@@ -56,7 +56,12 @@ Run    Change                         Stage reached     WNS, ps     TNS, ps     
 10b    Release RTL, grade settings    detailed place    +1.1        0           -6.9 (FF)    n/a         n/a      23,550
 10b    Grade RTL                      synthesis         n/a         n/a         n/a          n/a         n/a      8,965 cells
 10b    Grade RTL                      detailed place    +2.4        0           -0.7 (FF)    n/a         n/a      24,191
+10c    Release 1.0's clock tree       clock tree        +0.3        0           +9.7 (FF)    n/a         n/a      24,863
+10c                                   global route      +6.9        0           +9.8 (FF)    0           n/a      24,889
+10d    Grade clock tree stage         clock tree        +2.4        0           +10.0 (FF)   n/a         n/a      n/a
 =====  =============================  ================  ==========  ==========  ===========  ==========  =======  ============
 
 Run 10a's WNS is on release 1.0's extracted parasitics with propagated
-clocks; its TNS was not summed. Run 10b's placements have ideal clocks.
+clocks; its TNS was not summed. Run 10b's placements have ideal clocks. Runs
+10c and 10d are timed with the flow's constraints on placement and
+global-route estimates.

@@ -213,6 +213,16 @@ the detailed route and later stages were not repeated from empty.
 
 `runs/signoff.csv` holds the figures recorded by the first run.
 
+Work on the 1.2 GHz grade changed files that release 1.0's stages read:
+the RTL files (grade logic under the define), `flow/scripts/synth.tcl`,
+`floorplan.tcl`, `place_global.tcl` and `cts.tcl` (new steps under settings
+that only the grade sets). Run with release 1.0's settings, they give the
+same results: the synthesized netlist is identical byte for byte to
+release 1.0's, and so are `2_floorplan.odb`, `4_1_gpl.odb` and `5_cts.odb`
+rebuilt on 12 threads from release 1.0's inputs, so release 1.0's routed
+database and its sign-off stand. Release 1.0's `make signoff` was not run
+again from an empty build folder after these changes.
+
 ## Open items
 
 ### 1.2 GHz grade
