@@ -179,9 +179,10 @@ budgets. The locked testbench stays as released.
        the pins still counts 4 cycles. The SRAM clock lead at FF is bounded
        on both sides: at least 40 ps over each macro's earliest launching
        register, at most 70 ps over its latest.
-     - RTL assertion on the pin registers; placed and routed timing at SS on
-       every SRAM input pin in the grade's run records; ``make sram-lead
-       LEVEL=penghu_agg_1g2`` with both bounds
+     - RTL assertion on the pin registers; timing at SS on every SRAM input
+       pin in the grade's run records (runs 10c and 10d on estimated wires,
+       no routed run yet); ``make sram-lead LEVEL=penghu_agg_1g2`` with both
+       bounds, not yet run on a routed database
    * - G2
      - The merge add and the lane accumulate are one-cycle loops that cannot
        take a pipeline stage. ``m2_from_m4[2]`` to ``m3_sum[694]`` had
@@ -194,9 +195,9 @@ budgets. The locked testbench stays as released.
        and selected last, the older row and the zero of a first flush folded
        into the capture register. Lanes: the first-edge select after the
        adder, nothing else in the loop.
-     - ``review_runs`` and ``short_runs`` on the grade's RTL; the RTL
+     - ``review_runs`` and ``short_runs`` on the grade's RTL (pass); the RTL
        assertions of the merge and the flush queue; placed timing at SS on
-       both loops
+       both loops (run 10b: no merge or lane loop path under 60 ps)
    * - G3
      - The fixed outline cannot hold 56% starting utilization with more
        cells. Release 1.0 starts at 55.82%, 281 um2 under the floorplan
@@ -208,8 +209,8 @@ budgets. The locked testbench stays as released.
        in that outline, measured and recorded with this reason. Release 1.0's
        56% target and check stay as they are.
      - The grade's floorplan check, which reports its utilization against
-       the fixed outline and a ceiling; placement density judged at global
-       route
+       the fixed outline and a ceiling of 59% (57.74%, run 10b); global route
+       without overflow (run 10c)
    * - G4
      - Scan chain ends are port registers, and release 1.0's worst port
        register was one. ``u_lanes.g_group[0].g_lane[5].u_lane.sum[19]_reg``
@@ -220,9 +221,9 @@ budgets. The locked testbench stays as released.
      - Each of the 16 chains ends on a flop beside the south pins, on the
        port registers' own leaves, and the port-register skew is designed to
        36 ps or less at every corner.
-     - Port-register skew at SS, TT and FF in the grade's sign-off; the
-       grade's floorplan check on the chain ends; the scan shift simulation
-       of the grade
+     - Port-register skew at SS, TT and FF in the grade's sign-off (run 10d
+       on estimated wires: 33.9, 27.0 and 22.9 ps); the grade's floorplan
+       check on the chain ends; the scan shift simulation of the grade
    * - G5
      - Port budgets scaled with the period understated the wires outside.
        ``out_ready`` crosses the die from the combination engine, about
