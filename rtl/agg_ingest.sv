@@ -86,8 +86,10 @@ module agg_ingest (
   logic [1:0][7:0] slot_rows_m1;
   logic [1:0][5:0] slot_last_shard;
   logic            config_accept;
+`ifndef PENGHU_AGG_1G2
   logic [8:0]      destination_count;
   logic [3:0]      chunk_count;
+`endif
   logic [12:0]     row_count;
   logic [63:0]     shard_present;
   logic [63:0]     occupied;
@@ -281,9 +283,21 @@ module agg_ingest (
   end
 
   // configuration slots
+`ifdef PENGHU_AGG_1G2
+  // each skid entry's row count is formed beside it and selected with the
+  // read slice, so that the multiply does not wait for the select
+  logic [12:0] entry_row_count [2];
+
+  for (genvar e = 0; e < 2; e++) begin : g_row_count
+    assign entry_row_count[e] = ({1'b0, skid_data[e][23:16]} + 9'd1) * ({1'b0, skid_data[e][10:8]} + 4'd1);
+  end
+
+  assign row_count = skid_read_slice[0] ? entry_row_count[1] : entry_row_count[0];
+`else
   assign destination_count = {1'b0, head[23:16]} + 9'd1;
   assign chunk_count = {1'b0, head[10:8]} + 4'd1;
   assign row_count = destination_count * chunk_count;
+`endif
 
   assign shard_present[0] = 1'b1;
 
