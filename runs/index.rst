@@ -59,9 +59,12 @@ Run    Change                         Stage reached     WNS, ps     TNS, ps     
 10c    Release 1.0's clock tree       clock tree        +0.3        0           +9.7 (FF)    n/a         n/a      24,863
 10c                                   global route      +6.9        0           +9.8 (FF)    0           n/a      24,889
 10d    Grade clock tree stage         clock tree        +2.4        0           +10.0 (FF)   n/a         n/a      n/a
+10e    Grade flow, blockages          detailed place    +48.8       0           -1.2 (FF)    n/a         n/a      24,153
+10e                                   clock tree        +39.0       0           +9.7 (FF)    n/a         n/a      24,712
+10e                                   global route      +3.0        0           +10.0 (FF)   0           n/a      24,726
 =====  =============================  ================  ==========  ==========  ===========  ==========  =======  ============
 
 Run 10a's WNS is on release 1.0's extracted parasitics with propagated
 clocks; its TNS was not summed. Run 10b's placements have ideal clocks. Runs
-10c and 10d are timed with the flow's constraints on placement and
+10c to 10e are timed with the flow's constraints on placement and
 global-route estimates.

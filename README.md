@@ -19,7 +19,7 @@ applicable), every own check of `make signoff` passed, and
 `signoff run signoff/penghu_agg.toml --release` passed on the same build
 (`runs/09_closure.rst`). That is release 1.0, below. The 1.2 GHz grade is
 **not signed off**: its RTL, constraints and flow settings are in, and it
-has been placed and routed globally (runs 10a to 10c), with no whole
+has been placed and routed globally (runs 10a to 10e), with no whole
 sign-off run yet.
 
 ## Targets and results, release 1.0
@@ -60,16 +60,16 @@ timing figures are from the flow's own reports, with the flow's constraints.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.2 GHz (833.3 ps) at SS, 5% OCV, 30 ps setup uncertainty | +6.9 ps at SS after global route and repair, on release 1.0's clock tree stage; not routed in detail, not signed off | 10c (`77d63cd`) |
-| Hold | 8 ps uncertainty, every corner, both modes | +9.8 ps at FF after global route; not signed off | 10c |
-| SRAM clock lead at FF | at least 40 ps over each macro's earliest launching register, at most 70 ps over its latest | 50.8 to 64.0 ps over the latest; 17.5 to 47.7 ps over the earliest, under 40 ps for seven macros (estimate) | 10c |
-| Port register skew | 41.7 ps (5% of the period), designed to 36 ps | not measured on a built tree with the grade's rule | |
-| Clock pin slew | at most 60 ps at TT | 72.4 ps on four product registers of one lane slice | 10c |
-| Global-route overflow | none | none | 10c |
+| Clock | 1.2 GHz (833.3 ps) at SS, 5% OCV, 30 ps setup uncertainty | +3.0 ps at SS after global route and repair (+39.0 ps after the clock tree); not routed in detail, not signed off | 10e (`3d7a147`) |
+| Hold | 8 ps uncertainty, every corner, both modes | +10.0 ps at FF after global route; not signed off | 10e |
+| SRAM clock lead at FF | at least 40 ps over each macro's earliest launching register, at most 70 ps over its latest | 40.9 to 66.4 ps over the earliest; 54.8 to 73.3 ps over the latest, over 70 ps for `u_mrg_4` and `u_mrg_5` (estimate, after the clock tree) | 10e |
+| Port register skew | 41.7 ps (5% of the period), designed to 36 ps | 22.8 ps at SS, 15.7 ps at TT, 11.7 ps at FF after the clock tree, on estimated wires | 10e |
+| Clock pin slew | at most 60 ps at TT | 43.3 ps after the clock tree | 10e |
+| Global-route overflow | none | none | 10e |
 | Sustained rate | at least 28 MACs per cycle | 31.27 (`+test=workload`), 30.61 at D = 64 | 10b (`1aa6741`) |
 | Size | planned 65,000, ceiling 130,000 | 64,367 cells after synthesis, 12,601 flops | 10b |
 | Die area | at most 43,423 um2 | 43,423 um2, release 1.0's outline | 10b |
-| Starting utilization | what the cells give in the fixed outline | 57.74% (ceiling 59% in the grade's floorplan check) | 10b |
+| Starting utilization | what the cells give in the fixed outline | 57.74% (ceiling 59% in the grade's floorplan check) | 10b, 10e |
 | SLVT share | at most 28% of cells | 17.2% after placement | HEAD |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | HEAD |
 | Mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100%; 1 survivor, listed below | HEAD |
@@ -229,17 +229,12 @@ again from an empty build folder after these changes.
 
 * No detailed route, ECO, finish, views or whole sign-off run of the grade
   exists yet, so none of its sign-off figures is measured.
-* The grade's clock tree stage (`PORT_SKEW_TARGET`, both SRAM lead bounds)
-  was not run to its end on the grade's RTL: the late-leaf move for port
-  registers diverged on the late gated domain `u_ingest.g_skid[0]`, and the
-  window macros' launching registers spread 35 to 38 ps at FF, more than the
-  30 ps between the lead bounds, so the stage stops (FLW 69) by design. Run
-  10c used release 1.0's clock tree stage instead.
-* Slice 4 of the lanes is placed split across the die (run 10c), which gives
-  the worst setup paths and four clock pins over the 60 ps slew limit.
-* Release 1.0's and the grade's SRAM tap search stand side by side in
-  `cts.tcl` as two loops, so that release 1.0's stage stays command for
-  command as it was.
+* The SRAM leads of `u_mrg_4` and `u_mrg_5` over their latest launching
+  register end 3.3 and 1.3 ps over the 70 ps ceiling after the clock tree
+  (run 10e); the stage checks the bounds before its repair only.
+* The CONFIG decode set the grade's global-route WNS (+3.0 ps, run 10e);
+  commit `60f8096` takes the skid select off the front of its multiply, and
+  has not been placed yet.
 * The timing-final self-test in `flow/finish.mk` shortens the period by
   replacing `-period 1000`, which the grade's constraints do not contain, so
   it cannot run on the grade until the file changes; `flow/finish.mk` is an
