@@ -559,6 +559,29 @@ the 1.0 tile. Soft blockages cover the rows west and east of the macro row,
 so that global placement keeps the lane slices in order under the row, and
 legalization and repair may still use those rows.
 
+Size of the grade
+~~~~~~~~~~~~~~~~~
+
+The grade's first synthesis (run 10b) gave 64,367 cells and 12,601 flops,
+against the planned 65,000 and the ceiling of 130,000:
+
+==========  =============  ============  =============  ============
+Unit        Cells, 1.0     Cells, grade  Flops, 1.0     Flops, grade
+==========  =============  ============  =============  ============
+Ingest       9,741          7,944         3,006          3,066
+Window       1,251          1,251           305            305
+Issue          602            602            73             73
+Lanes       21,554         20,512         1,617          2,460
+Merge       14,640         22,350         4,198          4,284
+Output      13,666         11,692         2,157          2,405
+Top             16             16             8              8
+Total       61,470         64,367        11,364         12,601
+==========  =============  ============  =============  ============
+
+The merge's second set of 32 adders gives most of the growth. The decoded
+shift of the scaling and the one-hot pointers of the edge queue replace wide
+shifters and multiplexers, so those units shrink.
+
 Scan and clock tree of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
