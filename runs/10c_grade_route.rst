@@ -76,3 +76,44 @@ view). The window macros' launching registers (``u_issue.read_address`` and
 the feature write queue's ``u_ingest.row_data``) spread 35 ps at FF in this
 run, more than the 30 ps between the grade's two bounds, so no single tap can
 meet both for them.
+
+Detailed route and a whole sign-off run before any ECO
+------------------------------------------------------
+
+The same checkout routed the database in detail (``6_2_drt.odb``, 0 router
+violations, 1 h 19 min on 10 threads beside other runs). No ECO round was
+run: ``finish.tcl`` was run on the routed database in place of the second
+ECO round's, then ``gds.py``, and ``signoff run signoff/penghu_agg_1g2.toml
+-D build=...`` from the same checkout. The verdict is ``SIGNOFF FAIL``: 24
+checks pass, and slack, clocks, electrical and record fail. The finish
+stage's own report read -4.0 ps setup at SS and -5.8 ps hold at FF.
+
+=====================================  =========================================
+Check                                  Result
+=====================================  =========================================
+slack                                  setup -4.0 ps at SS, 2 endpoints
+                                       (``u_lanes.g_slice[4].g_lane[3]``
+                                       product to sum); hold -12.6 ps at SS and
+                                       -6.6 ps at TT on ``scan_in[0]``, -5.8 ps
+                                       at FF on 6 endpoints
+                                       (``u_window.gather_row[207]`` to a lane
+                                       element)
+clocks                                 clock pin slew 95.6 ps at TT on six
+                                       product registers of lane slice 4;
+                                       port-register skew 37.8 ps at SS,
+                                       27.1 ps at TT, 22.2 ps at FF (limit
+                                       41.7 ps)
+electrical                             16 pins over the 320 ps slew limit at SS
+record                                 no row of the grade in
+                                       ``runs/signoff.csv``
+ir                                     0.55% on VDD, 0.61% on VSS (estimate)
+power                                  102.7 mW on the workload (estimate)
+drc, lvs, routing, gatesim, rtl,       pass
+equiv, coverage, mutants, sdc,
+constrained, exceptions, goals
+=====================================  =========================================
+
+Every failure but the record is of a kind that release 1.0's ECO rounds
+repair (hold, slew) or that run 10e has already removed at its cause (the
+split lane slice 4, which gave the setup miss and the slow clock pins). The
+grade's own flow was not routed in detail in this run.

@@ -58,6 +58,7 @@ Run    Change                         Stage reached     WNS, ps     TNS, ps     
 10b    Grade RTL                      detailed place    +2.4        0           -0.7 (FF)    n/a         n/a      24,191
 10c    Release 1.0's clock tree       clock tree        +0.3        0           +9.7 (FF)    n/a         n/a      24,863
 10c                                   global route      +6.9        0           +9.8 (FF)    0           n/a      24,889
+10c                                   sign-off run      -4.0        -6.9        -12.6 (SS)   0           0        24,889
 10d    Grade clock tree stage         clock tree        +2.4        0           +10.0 (FF)   n/a         n/a      n/a
 10e    Grade flow, blockages          detailed place    +48.8       0           -1.2 (FF)    n/a         n/a      24,153
 10e                                   clock tree        +39.0       0           +9.7 (FF)    n/a         n/a      24,712
