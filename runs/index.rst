@@ -63,9 +63,13 @@ Run    Change                         Stage reached     WNS, ps     TNS, ps     
 10e    Grade flow, blockages          detailed place    +48.8       0           -1.2 (FF)    n/a         n/a      24,153
 10e                                   clock tree        +39.0       0           +9.7 (FF)    n/a         n/a      24,712
 10e                                   global route      +3.0        0           +10.0 (FF)   0           n/a      24,726
+10f    CONFIG row count per entry     detailed place    +86.1       0           -1.2 (FF)    n/a         n/a      n/a
+10f                                   clock tree        +38.9       0           +9.6 (FF)    n/a         n/a      n/a
+10f                                   global route      +22.1       0           +10.0 (FF)   0           n/a      24,722
 =====  =============================  ================  ==========  ==========  ===========  ==========  =======  ============
 
 Run 10a's WNS is on release 1.0's extracted parasitics with propagated
 clocks; its TNS was not summed. Run 10b's placements have ideal clocks. Runs
-10c to 10e are timed with the flow's constraints on placement and
-global-route estimates.
+10c to 10f are timed with the flow's constraints on placement and
+global-route estimates, except run 10c's sign-off row, which is sign-off's
+on extracted parasitics.
