@@ -19,8 +19,10 @@ applicable), every own check of `make signoff` passed, and
 `signoff run signoff/penghu_agg.toml --release` passed on the same build
 (`runs/09_closure.rst`). That is release 1.0, below. The 1.2 GHz grade is
 **not signed off**: its RTL, constraints and flow settings are in, and it
-has been placed and routed globally (runs 10a to 10e), with no whole
-sign-off run yet.
+has been routed globally with its own flow (runs 10a to 10f), and one whole
+sign-off run, of the grade's RTL on release 1.0's clock tree stage and
+before any ECO, ended in `SIGNOFF FAIL` with 24 checks passed (run 10c).
+Its misses stand in `signoff/pending`.
 
 ## Targets and results, release 1.0
 
@@ -60,21 +62,23 @@ timing figures are from the flow's own reports, with the flow's constraints.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.2 GHz (833.3 ps) at SS, 5% OCV, 30 ps setup uncertainty | +3.0 ps at SS after global route and repair (+39.0 ps after the clock tree); not routed in detail, not signed off | 10e (`3d7a147`) |
-| Hold | 8 ps uncertainty, every corner, both modes | +10.0 ps at FF after global route; not signed off | 10e |
-| SRAM clock lead at FF | at least 40 ps over each macro's earliest launching register, at most 70 ps over its latest | 40.9 to 66.4 ps over the earliest; 54.8 to 73.3 ps over the latest, over 70 ps for `u_mrg_4` and `u_mrg_5` (estimate, after the clock tree) | 10e |
-| Port register skew | 41.7 ps (5% of the period), designed to 36 ps | 22.8 ps at SS, 15.7 ps at TT, 11.7 ps at FF after the clock tree, on estimated wires | 10e |
-| Clock pin slew | at most 60 ps at TT | 43.3 ps after the clock tree | 10e |
-| Global-route overflow | none | none | 10e |
+| Clock | 1.2 GHz (833.3 ps) at SS, 5% OCV, 30 ps setup uncertainty | +22.1 ps at SS after global route and repair (+38.9 ps after the clock tree); not signed off. Run 10c's whole sign-off run, on release 1.0's clock tree stage and before any ECO, missed by 4.0 ps | 10f (`c009346`), 10c |
+| Hold | 8 ps uncertainty, every corner, both modes | +10.0 ps at FF after global route; not signed off (run 10c before any ECO: -12.6 ps at SS on one scan input) | 10f, 10c |
+| SRAM clock lead at FF | at least 40 ps over each macro's earliest launching register, at most 70 ps over its latest | 39.6 to 80.8 ps over the earliest, 48.3 to 90.7 ps over the latest, seven bounds missed after the clock tree (estimate); run 10e missed two | 10f |
+| Port register skew | 41.7 ps (5% of the period), designed to 36 ps | 17.0 ps at SS, 12.8 ps at TT, 10.2 ps at FF after the clock tree, on estimated wires; run 10c's sign-off measured 37.8 ps at SS on release 1.0's tree | 10f, 10c |
+| Clock pin slew | at most 60 ps at TT | 27.5 ps after the clock tree | 10f |
+| Global-route overflow | none | none | 10f |
 | Sustained rate | at least 28 MACs per cycle | 31.27 (`+test=workload`), 30.61 at D = 64 | 10b (`1aa6741`) |
-| Size | planned 65,000, ceiling 130,000 | 64,367 cells after synthesis, 12,601 flops | 10b |
+| Size | planned 65,000, ceiling 130,000 | 64,565 cells after synthesis, 12,608 flops | 10f |
 | Die area | at most 43,423 um2 | 43,423 um2, release 1.0's outline | 10b |
-| Starting utilization | what the cells give in the fixed outline | 57.74% (ceiling 59% in the grade's floorplan check) | 10b, 10e |
+| Starting utilization | what the cells give in the fixed outline | 57.79% (ceiling 59% in the grade's floorplan check) | 10f |
 | SLVT share | at most 28% of cells | 17.2% after placement | HEAD |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | HEAD |
 | Mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100%; 1 survivor, listed below | HEAD |
 | Release 1.0 beside it | RTL without the define equals release 1.0's | synthesized netlist identical byte for byte; `scripts/rtl_equiv.sh` against release 1.0's RTL: 37,136 points proved | 10b |
-| IR drop, power, DRC, LVS, views | as release 1.0, 3.6 mW per SRAM | not run | |
+| IR drop, power | 3% per rail, 3.6 mW per SRAM | 0.61% on VSS, 102.7 mW on the workload (estimates) | 10c |
+| DRC, LVS | no class of error beyond a stock block's | pass on run 10c's routed layout | 10c |
+| Views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | not built | |
 
 ## Testbench runs
 
@@ -227,14 +231,15 @@ again from an empty build folder after these changes.
 
 ### 1.2 GHz grade
 
-* No detailed route, ECO, finish, views or whole sign-off run of the grade
-  exists yet, so none of its sign-off figures is measured.
-* The SRAM leads of `u_mrg_4` and `u_mrg_5` over their latest launching
-  register end 3.3 and 1.3 ps over the 70 ps ceiling after the clock tree
-  (run 10e); the stage checks the bounds before its repair only.
-* The CONFIG decode set the grade's global-route WNS (+3.0 ps, run 10e);
-  commit `60f8096` takes the skid select off the front of its multiply, and
-  has not been placed yet.
+* The grade's own flow has not been routed in detail, so it has no ECO,
+  views or whole sign-off run; `signoff/pending` lists the misses of run
+  10c's sign-off run with their figures.
+* The SRAM tap search of the grade does not settle: run 10e ended with two
+  lead bounds missed and run 10f with seven (`u_mrg_2` 90.7 ps over its
+  latest launching register). Its feeds move together between rounds; the
+  gate feeds' rule of keeping each feed's best tap and stopping on repeated
+  taps, or smaller steps, is the fix to try. The bounds are checked before
+  the stage's repair only.
 * The timing-final self-test in `flow/finish.mk` shortens the period by
   replacing `-period 1000`, which the grade's constraints do not contain, so
   it cannot run on the grade until the file changes; `flow/finish.mk` is an
