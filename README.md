@@ -56,9 +56,11 @@ SRAMs' typical-only model and are estimates.
 The grade is the level `penghu_agg_1g2`: the same function, bench, lanes,
 macros, ports, outline, pins and M9 straps, at 833.3 ps. The define
 `PENGHU_AGG_1G2` in `designs/penghu_agg_1g2.json` selects its deeper
-pipelines (`doc/specification.rst`, Speed grade 1.2 GHz). Its figures so far
-come from function checks and trial runs, none of them a sign-off run;
-timing figures are from the flow's own reports, with the flow's constraints.
+pipelines (`doc/specification.rst`, Speed grade 1.2 GHz). Its figures come
+from function checks, the runs of its own flow to global route (timing from
+the flow's own reports, with the flow's constraints), and one whole sign-off
+run, run 10c, of the grade's RTL on release 1.0's clock tree stage before any
+ECO.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -72,9 +74,9 @@ timing figures are from the flow's own reports, with the flow's constraints.
 | Size | planned 65,000, ceiling 130,000 | 64,565 cells after synthesis, 12,608 flops | 10f |
 | Die area | at most 43,423 um2 | 43,423 um2, release 1.0's outline | 10b |
 | Starting utilization | what the cells give in the fixed outline | 57.79% (ceiling 59% in the grade's floorplan check) | 10f |
-| SLVT share | at most 28% of cells | 17.2% after placement | HEAD |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | HEAD |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100%; 1 survivor, listed below | HEAD |
+| SLVT share | at most 28% of cells | 16.8% after placement (`make check-floorplan`) | 10f |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `60f8096` |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100%; 1 survivor, listed below | `60f8096` |
 | Release 1.0 beside it | RTL without the define equals release 1.0's | synthesized netlist identical byte for byte; `scripts/rtl_equiv.sh` against release 1.0's RTL: 37,136 points proved | 10b |
 | IR drop, power | 3% per rail, 3.6 mW per SRAM | 0.61% on VSS, 102.7 mW on the workload (estimates) | 10c |
 | DRC, LVS | no class of error beyond a stock block's | pass on run 10c's routed layout | 10c |
