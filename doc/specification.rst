@@ -465,8 +465,10 @@ Pipeline of the grade
 ==========  ==========================================================  ==========
 Stage       Work                                                        Unit
 ==========  ==========================================================  ==========
-I0 to I2    As release 1.0                                              issue,
+I0, I1      As release 1.0                                              issue,
                                                                         window
+I2          Half select from eight copies, one per 32 row bits, and     window
+            capture of the 256-bit row beside the window macros
 I3          Element byte i to lane i; weight, first flag and valid      lanes
             bits copied into each slice of 4 lanes
 I4a         Booth digits 0 and 1 and digits 2 and 3 of the weight, two  lane
@@ -517,9 +519,11 @@ output unit decodes it into a one-hot select and a limit mask and registers
 both once for each group of four lanes, so that stage S1 starts from
 registers next to its lanes.
 
-Edge queue. Each 8-bit field of the edge read (destination, slot, weight) has
+Ingest. Each 8-bit field of the edge read (destination, slot, weight) has
 its own one-hot copies of the entry and edge read pointers, beside the binary
-pointers that drive the control.
+pointers that drive the control. The CONFIG row count D*C is formed beside
+each of the two skid entries and selected with the read slice, so that the
+multiply does not wait for the select.
 
 Credits at the new depths
 ~~~~~~~~~~~~~~~~~~~~~~~~~
