@@ -65,3 +65,35 @@ keeping each feed's best tap and stopping on repeated taps, or smaller steps.
 
 The detailed route of this database was started at the end of the session
 and is not part of this record.
+
+The clock tree stage again, measurements reset after a delay buffer
+--------------------------------------------------------------------
+
+In run 10f the search found no tap early enough in its first round, put a
+delay buffer ahead of the register tree, and went on. The leads it had
+recorded for each feed before that buffer were still used afterwards, when
+the search went back to each feed's best tap: ``u_mrg_2`` was sent back to a
+tap measured one delay buffer earlier and ended 90.7 ps over its latest
+launching register. The search now forgets its measurements when it adds a
+delay buffer. Release 1.0's search added none, so its stage is unchanged.
+
+The stage run again from the same placement (6 threads, scripts copied from
+the working tree) gave:
+
+=============================================  ==============  ==============
+Figure                                         Run 10f         Again
+=============================================  ==============  ==============
+SRAM lead bounds missed                        7               5
+``u_mrg_2`` lead over its latest register      90.7 ps         73.3 ps
+Setup WNS at SS after the stage's repair       +38.9 ps        +40.4 ps
+Hold WNS at FF after the stage's repair        +9.6 ps         +9.6 ps
+Port registers, SS / TT / FF                   17.0 / 12.8 /   17.0 / 12.8 /
+                                               10.2 ps         10.2 ps
+=============================================  ==============  ==============
+
+The five misses left are leads over the latest register of 73.2 to 79.4 ps
+(``u_mrg_2``, ``u_mrg_3`` and three window macros). The window macros'
+launching registers spread 20.7 to 25.6 ps, which leaves 2.5 ps of tolerance
+around the target middle, while the taps the search can choose lie 40 to
+45 ps apart; the search needs finer steps, such as a choice of feed buffer
+size, to place those leads. This stage was not routed.

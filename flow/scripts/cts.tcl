@@ -727,6 +727,9 @@ for {set round 1} {$round <= 20} {incr round} {
     insert_buffer -load_pins [root_loads] -buffer_cell $::env(CTS_ROOT_BUFFER) -location $root_location \
       -buffer_name clkbuf_delay_$delays -net_name clknet_delay_$delays
     incr delays
+    # the leads measured so far do not hold behind the added delay
+    set tried {}
+    set held {}
   } elseif {!$moved} {
     break
   }

@@ -66,7 +66,7 @@ ECO.
 |---|---|---|---|
 | Clock | 1.2 GHz (833.3 ps) at SS, 5% OCV, 30 ps setup uncertainty | +22.1 ps at SS after global route and repair (+38.9 ps after the clock tree); not signed off. Run 10c's whole sign-off run, on release 1.0's clock tree stage and before any ECO, missed by 4.0 ps | 10f (`c009346`), 10c |
 | Hold | 8 ps uncertainty, every corner, both modes | +10.0 ps at FF after global route; not signed off (run 10c before any ECO: -12.6 ps at SS on one scan input) | 10f, 10c |
-| SRAM clock lead at FF | at least 40 ps over each macro's earliest launching register, at most 70 ps over its latest | 39.6 to 80.8 ps over the earliest, 48.3 to 90.7 ps over the latest, seven bounds missed after the clock tree (estimate); run 10e missed two | 10f |
+| SRAM clock lead at FF | at least 40 ps over each macro's earliest launching register, at most 70 ps over its latest | 40.4 to 66.6 ps over the earliest, 49.0 to 79.4 ps over the latest, five bounds missed after the clock tree (estimate; seven in run 10f before the search's fix, two in run 10e) | 10f, its stage again |
 | Port register skew | 41.7 ps (5% of the period), designed to 36 ps | 17.0 ps at SS, 12.8 ps at TT, 10.2 ps at FF after the clock tree, on estimated wires; run 10c's sign-off measured 37.8 ps at SS on release 1.0's tree | 10f, 10c |
 | Clock pin slew | at most 60 ps at TT | 27.5 ps after the clock tree | 10f |
 | Global-route overflow | none | none | 10f |
@@ -236,12 +236,15 @@ again from an empty build folder after these changes.
 * The grade's own flow has not been routed in detail, so it has no ECO,
   views or whole sign-off run; `signoff/pending` lists the misses of run
   10c's sign-off run with their figures.
-* The SRAM tap search of the grade does not settle: run 10e ended with two
-  lead bounds missed and run 10f with seven (`u_mrg_2` 90.7 ps over its
-  latest launching register). Its feeds move together between rounds; the
-  gate feeds' rule of keeping each feed's best tap and stopping on repeated
-  taps, or smaller steps, is the fix to try. The bounds are checked before
-  the stage's repair only.
+* The SRAM tap search of the grade misses lead bounds: run 10e ended with two
+  missed and run 10f with seven (`u_mrg_2` 90.7 ps over its latest launching
+  register, from leads measured before a delay buffer was added). With the
+  measurements reset after a delay buffer, the stage run again on run 10f's
+  placement missed five, 73.2 to 79.4 ps over the latest register: the taps
+  lie 40 to 45 ps apart, against 2.5 ps of tolerance for the window macros,
+  so the search needs finer steps. The bounds are checked before the
+  stage's repair only, and `make sram-lead` has not run on a routed
+  database of the grade.
 * The timing-final self-test in `flow/finish.mk` shortens the period by
   replacing `-period 1000`, which the grade's constraints do not contain, so
   it cannot run on the grade until the file changes; `flow/finish.mk` is an
