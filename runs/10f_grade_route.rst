@@ -97,3 +97,11 @@ launching registers spread 20.7 to 25.6 ps, which leaves 2.5 ps of tolerance
 around the target middle, while the taps the search can choose lie 40 to
 45 ps apart; the search needs finer steps, such as a choice of feed buffer
 size, to place those leads. This stage was not routed.
+
+The same stage at commit ``150e929`` in the grade's build folder, on 12
+threads, then global route (run 10g in the run table), gave the same leads
+and 5 bounds missed, +40.4 ps setup and +9.6 ps hold after the clock tree,
+and +20.7 ps setup at SS and +10.0 ps hold at FF after global route with no
+overflow; the worst setup paths are the window's half select into the
+gathered row (+20.7 to +29.2 ps). That database, ``6_1_grt.odb``, is where
+the grade's detailed route starts next.

@@ -66,10 +66,12 @@ Run    Change                         Stage reached     WNS, ps     TNS, ps     
 10f    CONFIG row count per entry     detailed place    +86.1       0           -1.2 (FF)    n/a         n/a      n/a
 10f                                   clock tree        +38.9       0           +9.6 (FF)    n/a         n/a      n/a
 10f                                   global route      +22.1       0           +10.0 (FF)   0           n/a      24,722
+10g    Tap search after a delay       clock tree        +40.4       0           +9.6 (FF)    n/a         n/a      n/a
+10g                                   global route      +20.7       0           +10.0 (FF)   0           n/a      24,722
 =====  =============================  ================  ==========  ==========  ===========  ==========  =======  ============
 
 Run 10a's WNS is on release 1.0's extracted parasitics with propagated
 clocks; its TNS was not summed. Run 10b's placements have ideal clocks. Runs
-10c to 10f are timed with the flow's constraints on placement and
+10c to 10g are timed with the flow's constraints on placement and
 global-route estimates, except run 10c's sign-off row, which is sign-off's
 on extracted parasitics.

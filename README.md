@@ -19,7 +19,7 @@ applicable), every own check of `make signoff` passed, and
 `signoff run signoff/penghu_agg.toml --release` passed on the same build
 (`runs/09_closure.rst`). That is release 1.0, below. The 1.2 GHz grade is
 **not signed off**: its RTL, constraints and flow settings are in, and it
-has been routed globally with its own flow (runs 10a to 10f), and one whole
+has been routed globally with its own flow (runs 10a to 10g), and one whole
 sign-off run, of the grade's RTL on release 1.0's clock tree stage and
 before any ECO, ended in `SIGNOFF FAIL` with 24 checks passed (run 10c).
 Its misses stand in `signoff/pending`.
@@ -64,9 +64,9 @@ ECO.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.2 GHz (833.3 ps) at SS, 5% OCV, 30 ps setup uncertainty | +22.1 ps at SS after global route and repair (+38.9 ps after the clock tree); not signed off. Run 10c's whole sign-off run, on release 1.0's clock tree stage and before any ECO, missed by 4.0 ps | 10f (`c009346`), 10c |
+| Clock | 1.2 GHz (833.3 ps) at SS, 5% OCV, 30 ps setup uncertainty | +20.7 ps at SS after global route and repair (+40.4 ps after the clock tree); not signed off. Run 10c's whole sign-off run, on release 1.0's clock tree stage and before any ECO, missed by 4.0 ps | 10g (`150e929`), 10c |
 | Hold | 8 ps uncertainty, every corner, both modes | +10.0 ps at FF after global route; not signed off (run 10c before any ECO: -12.6 ps at SS on one scan input) | 10f, 10c |
-| SRAM clock lead at FF | at least 40 ps over each macro's earliest launching register, at most 70 ps over its latest | 40.4 to 66.6 ps over the earliest, 49.0 to 79.4 ps over the latest, five bounds missed after the clock tree (estimate; seven in run 10f before the search's fix, two in run 10e) | 10f, its stage again |
+| SRAM clock lead at FF | at least 40 ps over each macro's earliest launching register, at most 70 ps over its latest | 40.4 to 66.6 ps over the earliest, 49.0 to 79.4 ps over the latest, five bounds missed after the clock tree (estimate; seven in run 10f before the search's fix, two in run 10e) | 10g |
 | Port register skew | 41.7 ps (5% of the period), designed to 36 ps | 17.0 ps at SS, 12.8 ps at TT, 10.2 ps at FF after the clock tree, on estimated wires; run 10c's sign-off measured 37.8 ps at SS on release 1.0's tree | 10f, 10c |
 | Clock pin slew | at most 60 ps at TT | 27.5 ps after the clock tree | 10f |
 | Global-route overflow | none | none | 10f |
