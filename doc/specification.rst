@@ -607,6 +607,22 @@ buffers in batches, measured again after each round. The SRAM taps steer the
 middle of each macro's two leads to 55 ps, between the floor of 40 ps over the
 earliest launching register and the ceiling of 70 ps over the latest.
 
+The taps stand a tree stage apart, 40 to 45 ps at FF, while a window macro's
+launching registers spread over 20 to 26 ps and leave it only a few
+picoseconds of room between the bounds. A macro that still misses a bound
+after the tap search is therefore put on the latest tap that leaves its
+middle at or above 55 ps, and its branch is slowed in finer steps: its feed
+buffer is sized among BUFx12, x8, x6f, x4, x3 and x2, and where none of
+those comes within the tolerance a trim buffer of the same sizes stands
+between the feed and the macro's leaf buffer. Routing moves the leads again
+(by 0.7 to 19.4 ps over the latest register in release 1.0 between the tree
+and the routed layout), so the first ECO round times the leads on the routed
+parasitics and, for a macro off its bounds or more than 5 ps off the middle,
+sizes the leaf, feed and trim buffers of its branch again, keeping the
+macro's clock pin slew under the clock pin limit. Only cell sizes change in
+that round, never a tap, so the extracted wires still hold while the choices
+are timed.
+
 Verification
 ------------
 

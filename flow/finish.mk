@@ -17,6 +17,11 @@ export ECO_SETUP_MARGIN = 5
 export ECO_SLEW_MARGIN  = 10
 export ECO_HOLD_MARGIN  = 10
 
+# A level that sets SRAM_TRIM_CELLS has the first round swap the cells of
+# each SRAM clock branch whose lead misses a bound or whose middle stands
+# more than this far off SRAM_LEAD_MIDDLE on the routed parasitics (ps).
+export SRAM_TRIM_SLACK = 5
+
 # An output's last cell stands at most this far from its pin (um, along x
 # and y), so that the timing views hold against any load.
 export PORT_BUFFER_REACH = 15
@@ -36,7 +41,7 @@ timing-final: $(BUILD)/reports/final_timing_ss.rpt
 # The router redraws every net whose pins the first round changed, which
 # moves the slack of paths that round never touched. The second round
 # repairs those and routes only if it changed something.
-ECO_INPUTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_round.sh $(SCRIPTS)/port_buffers.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS)
+ECO_INPUTS = $(SCRIPTS)/eco.tcl $(SCRIPTS)/sram_trim.tcl $(SCRIPTS)/clock_arrivals.tcl $(SCRIPTS)/eco_route.tcl $(SCRIPTS)/eco_round.sh $(SCRIPTS)/port_buffers.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS)
 EXTRACT    = $(SCRIPTS)/extract_routed.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS)
 
 $(eval $(call stage,extract_routed,$(BUILD)/6_2_drt_ss.spef,$(EXTRACT) $(BUILD)/6_2_drt.odb,EXTRACT_FROM=6_2_drt $(OPENROAD) $(SCRIPTS)/extract_routed.tcl))
@@ -67,10 +72,11 @@ $(BUILD)/$(DESIGN_NAME).lef: $(BUILD)/$(DESIGN_NAME)_ss.lib
 $(eval $(call stage,timing_final,$(BUILD)/reports/final_timing_ss.rpt,$(SCRIPTS)/report_timing.tcl $(FINISH_INPUTS) $(BUILD)/final.odb $(BUILD)/final_ss.spef,export TIMING_ODB=$(BUILD)/final.odb TIMING_SPEF=$(BUILD)/final; $(TIMING_REPORT)))
 
 # The self-test times the routed database against a 400 ps clock, on which
-# the enable paths must fail.
+# the enable paths must fail. It replaces the level's period in a copy of
+# the functional SDC.
 timing-final-selftest: $(BUILD)/final.odb $(BUILD)/final_ss.spef
 	@mkdir -p $(BUILD)/timing_selftest/reports
-	@sed 's/-period 1000 /-period 400 /' $(FUNC_SDC) > $(BUILD)/timing_selftest/func_400.sdc
+	@sed 's/-period $(subst .,\.,$(CLOCK_PERIOD)) /-period 400 /' $(FUNC_SDC) > $(BUILD)/timing_selftest/func_400.sdc
 	@grep -q -- "-period 400 " $(BUILD)/timing_selftest/func_400.sdc || { echo "selftest: cannot shorten the period"; exit 1; }
 	@TIMING_MODE=func TIMING_ODB=$(BUILD)/final.odb TIMING_SPEF=$(BUILD)/final FUNC_SDC=$(BUILD)/timing_selftest/func_400.sdc \
 	  BUILD=$(BUILD)/timing_selftest $(OPENROAD) $(SCRIPTS)/report_timing.tcl > $(BUILD)/timing_selftest/run.log 2>&1; \

@@ -24,6 +24,10 @@ export SRAM_LEAD_EARLIEST_MIN = 40
 export SRAM_LEAD_LATEST_MAX   = 70
 export SRAM_LEAD_MIDDLE       = 55
 
+# Taps stand a tree stage apart, so a branch still off the middle is
+# delayed by its feed buffer's size and a trim buffer, from these cells.
+export SRAM_TRIM_CELLS = $(foreach size,12 8 6f 4 3 2,BUFx$(size)_ASAP7_75t_$(PRIMARY_VT))
+
 # port registers
 # Sign-off holds the registers of scan_in and scan_out to the mean arrival
 # in functional mode, so only scan_en, held there, is left out. The clock

@@ -790,6 +790,95 @@ if {$restored} {
 }
 utl::info FLW 63 "$restored sram feeds restored to their best tap"
 
+# fine trim
+# Taps stand a tree stage apart, 40 to 45 ps at FF in run 10g, which is
+# coarser than the room that a spread of 20 to 26 ps leaves the window
+# macros between the bounds. With SRAM_TRIM_CELLS set, a macro that still
+# misses a bound is put on the latest tap that leaves its middle at or above
+# the target, and its branch is then delayed: the feed buffer takes each
+# cell of the list and, where none comes within the tolerance, a trim buffer
+# stands between feed and leaf and both take each cell of the list. The
+# choice whose middle comes nearest the target is kept; a trim buffer, once
+# placed, stays.
+proc trim_branch {feed inst} {
+  global block lead_target dbu
+  set leaf_pin [lindex [dict keys [dict filter $::leaves value $inst]] 0]/A
+  set choices {}
+  foreach cell $::env(SRAM_TRIM_CELLS) {
+    replace_cell $feed $cell
+    lappend choices [list [expr {abs([lead_middle $inst] - $lead_target)}] $cell]
+  }
+  set best [lindex [lsort -real -index 0 $choices] 0]
+  set trim ""
+  if {[lindex $best 0] > [lead_tolerance $inst]} {
+    # the cell swaps above are not yet known to the wire estimates, which
+    # insert_buffer checks (EST-0104)
+    estimate_parasitics -placement
+    set leaf_xy [[$block findInst [file dirname $leaf_pin]] getLocation]
+    set trim [get_full_name [insert_buffer -load_pins [get_pins $leaf_pin] \
+      -buffer_cell [lindex $::env(SRAM_TRIM_CELLS) 0] -location [lmap value $leaf_xy {expr {$value / double($dbu)}}] \
+      -buffer_name clkbuf_sram_trim -net_name clknet_sram_trim]]
+    estimate_parasitics -placement
+    set choices {}
+    # A swap on the new nets leaves them without estimates (run 11's first
+    # stage read a_lo 27 ps early), so each choice is estimated afresh.
+    foreach trim_cell $::env(SRAM_TRIM_CELLS) {
+      replace_cell $trim $trim_cell
+      foreach cell $::env(SRAM_TRIM_CELLS) {
+        replace_cell $feed $cell
+        estimate_parasitics -placement
+        lappend choices [list [expr {abs([lead_middle $inst] - $lead_target)}] $cell $trim_cell]
+      }
+    }
+    set best [lindex [lsort -real -index 0 $choices] 0]
+    replace_cell $trim [lindex $best 2]
+  }
+  replace_cell $feed [lindex $best 1]
+  estimate_parasitics -placement
+  return [list [lindex $best 1] $trim [lindex $best 2]]
+}
+
+if {$bounded && [info exists ::env(SRAM_TRIM_CELLS)]} {
+  set trimmed 0
+  dict for {feed inst} $feeds {
+    lassign [lead $inst] lead_latest lead_earliest
+    if {$lead_earliest >= $lead_floor && $lead_latest <= $lead_top} {
+      continue
+    }
+    set value [lead_middle $inst]
+    set feed_inst [$block findInst $feed]
+    if {$value < $lead_target} {
+      # a clock too late goes to the latest tap that still leaves it early enough
+      set tap [[$feed_inst findITerm A] getNet]
+      set now [net_arrival $tap]
+      set best ""
+      foreach row [taps] {
+        if {$value + $now - [lindex $row 1] >= $lead_target} {
+          set best $row
+        }
+      }
+      if {$best ne ""} {
+        lassign $best net arrival x y
+        if {$net ne $tap} {
+          disconnect_pin [$tap getName] $feed/A
+          connect_pin [$net getName] $feed/A
+          $feed_inst setLocation $x $y
+          estimate_parasitics -placement
+        }
+      }
+    }
+    lassign [trim_branch $feed $inst] cell trim trim_cell
+    utl::info FLW 77 [format "%s: middle of the lead %s ps, feed %s, trim %s" [$inst getName] \
+      [ps [lead_middle $inst]] $cell [expr {$trim eq "" ? "none" : "$trim $trim_cell"}]]
+    incr trimmed
+  }
+  if {$trimmed} {
+    detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+    estimate_parasitics -placement
+  }
+  utl::info FLW 76 "$trimmed sram branches trimmed"
+}
+
 if {$bounded} {
   set sram_misses {}
   foreach inst $srams {

@@ -60,6 +60,10 @@ global_route -start_incremental
 if {$::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 }
+# SRAM branch trim on the routed parasitics, in the levels that set it
+if {[info exists ::env(SRAM_TRIM_CELLS)]} {
+  source [file join [file dirname [info script]] sram_trim.tcl]
+}
 # repair
 # The slew margin covers the nets that the router lengthens after repair.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN)

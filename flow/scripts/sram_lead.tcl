@@ -31,36 +31,7 @@ proc ps {seconds} {
   return [format %.1f [expr {$seconds * 1e12}]]
 }
 
-# early (min) or late (max) clock arrival at a pin in seconds, empty if untimed
-proc clock_arrival {pin corner side} {
-  set found {}
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise $side]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[lindex [$path tag] 1] eq $corner && [string match "*(clock prop)*" [$path tag]]} {
-      lappend found [$path arrival]
-    }
-  }
-  $paths finish
-  if {![llength $found]} {
-    return ""
-  }
-  return [tcl::mathfunc::$side {*}$found]
-}
-
-# register clock pins in the fan-in of the macro's inputs
-proc launch_pins {name} {
-  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-  set clocks {}
-  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[get_property $pin is_register_clock] && $cell ne $::env(MACRO_NAME)} {
-      lappend clocks $pin
-    }
-  }
-  return $clocks
-}
+source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 # macros
 set srams {}
