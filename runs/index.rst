@@ -68,10 +68,14 @@ Run    Change                         Stage reached     WNS, ps     TNS, ps     
 10f                                   global route      +22.1       0           +10.0 (FF)   0           n/a      24,722
 10g    Tap search after a delay       clock tree        +40.4       0           +9.6 (FF)    n/a         n/a      n/a
 10g                                   global route      +20.7       0           +10.0 (FF)   0           n/a      24,722
+11     SRAM branch trim               clock tree        +41.4       0           +9.6 (FF)    n/a         n/a      n/a
+11                                    global route      +2.3        0           +10.0 (FF)   0           n/a      24,722
+11                                    detailed route    +43.1       0           +1.5 (FF)    0           0 (r)    24,722
 =====  =============================  ================  ==========  ==========  ===========  ==========  =======  ============
 
 Run 10a's WNS is on release 1.0's extracted parasitics with propagated
 clocks; its TNS was not summed. Run 10b's placements have ideal clocks. Runs
 10c to 10g are timed with the flow's constraints on placement and
 global-route estimates, except run 10c's sign-off row, which is sign-off's
-on extracted parasitics.
+on extracted parasitics. Run 11's detailed-route row is the flow's own
+timing on the routed layout's extracted parasitics, before any ECO round.
