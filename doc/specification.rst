@@ -607,21 +607,31 @@ buffers in batches, measured again after each round. The SRAM taps steer the
 middle of each macro's two leads to 55 ps, between the floor of 40 ps over the
 earliest launching register and the ceiling of 70 ps over the latest.
 
-The taps stand a tree stage apart, 40 to 45 ps at FF, while a window macro's
-launching registers spread over 20 to 26 ps and leave it only a few
-picoseconds of room between the bounds. A macro that still misses a bound
-after the tap search is therefore put on the latest tap that leaves its
-middle at or above 55 ps, and its branch is slowed in finer steps: its feed
-buffer is sized among BUFx12, x8, x6f, x4, x3 and x2, and where none of
-those comes within the tolerance a trim buffer of the same sizes stands
-between the feed and the macro's leaf buffer. Routing moves the leads again
-(by 0.7 to 19.4 ps over the latest register in release 1.0 between the tree
-and the routed layout), so the first ECO round times the leads on the routed
-parasitics and, for a macro off its bounds or more than 5 ps off the middle,
-sizes the leaf, feed and trim buffers of its branch again, keeping the
-macro's clock pin slew under the clock pin limit. Only cell sizes change in
-that round, never a tap, so the extracted wires still hold while the choices
-are timed.
+A macro's two leads differ by the spread of its launching registers, and
+the bounds leave 30 ps for it. On run 11's routed layout the window macros'
+registers spread over 30.5 to 34.3 ps: the ingest row's 136 registers lay
+within 18 ps, and a dozen of the issue unit's and the window's stood 20 to
+25 ps after them on five leaves of the ungated tree. The grade's clock tree
+stage therefore moves a macro's launching registers that arrive more than
+12 ps after its earliest to a copy of their leaf buffer, placed among them
+and fed from the leaf's input or from one of its ancestors, whichever
+brings them nearest 6 ps after the earliest, in up to three rounds, each
+measured afresh.
+
+The taps stand a tree stage apart, 40 to 45 ps at FF, which is coarser than
+the room the spread leaves. Each branch therefore has a trim buffer between
+its feed and the macro's leaf buffer, and a macro whose middle stays off
+55 ps after the tap search is sized on its tap, and on an earlier one when
+its clock is too late: the trim buffer among BUFx12, x8, x6f, x4, x3 and
+x2, the feed among the strong BUFx12, x8 and x6f, keeping the choice within
+the bounds nearest the middle. Routing moves the leads again (by 0.7 to
+19.4 ps over the latest register in release 1.0 between the tree and the
+routed layout, and up to 13 ps on run 11's branches with a BUFx2 feed), so
+the first ECO round times the leads on the routed parasitics and, for a
+macro off its bounds or more than 5 ps off the middle, sizes the leaf, feed
+and trim buffers of its branch again, keeping the macro's clock pin slew
+under the clock pin limit. Only cell sizes change in that round, never a
+tap, so the extracted wires still hold while the choices are timed.
 
 Verification
 ------------

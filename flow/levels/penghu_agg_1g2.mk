@@ -24,9 +24,15 @@ export SRAM_LEAD_EARLIEST_MIN = 40
 export SRAM_LEAD_LATEST_MAX   = 70
 export SRAM_LEAD_MIDDLE       = 55
 
-# Taps stand a tree stage apart, so a branch still off the middle is
-# delayed by its feed buffer's size and a trim buffer, from these cells.
-export SRAM_TRIM_CELLS = $(foreach size,12 8 6f 4 3 2,BUFx$(size)_ASAP7_75t_$(PRIMARY_VT))
+# Taps stand a tree stage apart, so each branch has a trim buffer between
+# its feed and its leaf, and a branch still off the middle is set by the
+# sizes of its trim buffer and feed, from these cells (the feed from the
+# strong ones only). The launching registers of a macro that come later
+# than SRAM_LAUNCH_SPREAD after its earliest are clocked from higher up the
+# tree (ps).
+export SRAM_TRIM_CELLS    = $(foreach size,12 8 6f 4 3 2,BUFx$(size)_ASAP7_75t_$(PRIMARY_VT))
+export SRAM_FEED_CELLS    = $(foreach size,12 8 6f,BUFx$(size)_ASAP7_75t_$(PRIMARY_VT))
+export SRAM_LAUNCH_SPREAD = 12
 
 # port registers
 # Sign-off holds the registers of scan_in and scan_out to the mean arrival

@@ -624,8 +624,117 @@ foreach inst $srams {
   }
 }
 
+# sram launch spread
+# On run 11's routed layout the launching registers of each window macro
+# spread over 30 to 34 ps at FF, more than the 30 ps that the two lead
+# bounds leave, and a dozen of them (the issue unit's read address and
+# enable, the window's fill half) stood 20 to 25 ps after the rest on five
+# leaves of the ungated tree. With SRAM_LAUNCH_SPREAD set, a macro's
+# launching registers that arrive more than that after its earliest move,
+# leaf by leaf, to a copy of their leaf buffer placed among them, fed from
+# the leaf's input and then from its ancestors in turn. The tap whose latest
+# register comes nearest the middle of the allowed spread is kept.
+if {[info exists ::env(SRAM_LAUNCH_SPREAD)]} {
+  set spread_bar [expr {$::env(SRAM_LAUNCH_SPREAD) * 1e-12}]
+  update_timing
+  proc launch_copy_input {buffer net} {
+    disconnect_pin [get_full_name [get_nets -of_objects [get_pins $buffer/A]]] [get_pins $buffer/A]
+    connect_pin [get_full_name $net] [get_pins $buffer/A]
+  }
+  proc group_latest {names} {
+    update_timing
+    return [tcl::mathfunc::max {*}[lmap name $names {clock_arrival [get_pins $name] ff min}]]
+  }
+  # A copy loads the net it taps, which delays the other registers below
+  # that net, so the late registers are found again each round, and a copy
+  # already made may move further up.
+  set copied 0
+  for {set round 1} {$round <= 3} {incr round} {
+    update_timing
+    # each late register with the arrival it aims at, the least over its macros
+    set late_aim {}
+    set spreads {}
+    foreach inst $srams {
+      set times {}
+      foreach pin [dict get $launch [$inst getName]] {
+        lappend times [list [get_full_name $pin] [clock_arrival $pin ff min]]
+      }
+      set arrivals [lmap row $times {lindex $row 1}]
+      set earliest [tcl::mathfunc::min {*}$arrivals]
+      lappend spreads [ps [expr {[tcl::mathfunc::max {*}$arrivals] - $earliest}]]
+      set aim [expr {$earliest + $spread_bar / 2}]
+      foreach row $times {
+        lassign $row name arrival
+        if {$arrival > $earliest + $spread_bar
+            && (![dict exists $late_aim $name] || $aim < [dict get $late_aim $name])} {
+          dict set late_aim $name $aim
+        }
+      }
+    }
+    utl::info FLW 82 "round $round: sram launching registers spread [lsort -real $spreads] ps at FF, [dict size $late_aim] late"
+    if {![dict size $late_aim]} {
+      break
+    }
+    # grouped by the buffer that drives them
+    set late_groups {}
+    dict for {name aim} $late_aim {
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction == output"]
+      set leaf [get_cells -of_objects $driver]
+      if {[string match BUF* [get_property $leaf ref_name]]} {
+        dict lappend late_groups [get_full_name $leaf] $name
+      }
+    }
+    dict for {leaf names} $late_groups {
+      set aim [tcl::mathfunc::min {*}[lmap name $names {dict get $late_aim $name}]]
+      set before [group_latest $names]
+      if {[string match clkbuf_launch_* $leaf]} {
+        # a copy of an earlier round: its own tap and those above it
+        set copy $leaf
+        set net [get_nets -of_objects [get_pins $copy/A]]
+      } else {
+        set places [lmap name $names {[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getLocation}]
+        set xs [lmap place $places {lindex $place 0}]
+        set ys [lmap place $places {lindex $place 1}]
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+        set copy [get_full_name [insert_buffer -load_pins [lmap name $names {get_pins $name}] \
+          -buffer_cell [get_property [get_cells $leaf] ref_name] -location [list $x $y] \
+          -buffer_name clkbuf_launch_$copied -net_name clknet_launch_$copied]]
+        estimate_parasitics -placement
+        incr copied
+        # the leaf's input net, then each ancestor's input net
+        set net [get_nets -of_objects [get_pins $leaf/A]]
+      }
+      set best ""
+      for {set step 0} {$step < 4} {incr step} {
+        launch_copy_input $copy $net
+        estimate_parasitics -placement
+        set latest [group_latest $names]
+        if {$best eq "" || abs($latest - $aim) < abs([lindex $best 0] - $aim)} {
+          set best [list $latest $net]
+        }
+        set driver_pin [get_pins -of_objects $net -filter "direction == output"]
+        if {![llength $driver_pin] || ![string match BUF* [get_property [get_cells -of_objects $driver_pin] ref_name]]} {
+          break
+        }
+        set net [get_nets -of_objects [get_pins [get_full_name [get_cells -of_objects $driver_pin]]/A]]
+      }
+      launch_copy_input $copy [lindex $best 1]
+      estimate_parasitics -placement
+      utl::info FLW 78 [format "%s: %d late sram launching registers on %s, fed from %s, latest %s ps at FF, before %s, aim %s" \
+        $leaf [llength $names] $copy [get_full_name [lindex $best 1]] [ps [group_latest $names]] [ps $before] [ps $aim]]
+    }
+  }
+  if {$copied} {
+    detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
+    estimate_parasitics -placement
+  }
+  utl::info FLW 79 "$copied leaf buffers copied for late sram launching registers"
+}
+
 set feeds {}
 set leaves {}
+set trims {}
 set root_xy [[$block findInst [get_full_name [get_cells -of_objects [lindex [root_loads] 0]]]] getLocation]
 set root_location [lmap value $root_xy {expr {$value / double($dbu)}}]
 
@@ -647,6 +756,13 @@ foreach inst $srams {
     -buffer_name clkbuf_sram_feed_$index -net_name clknet_sram_feed_$index]
   dict set leaves [get_full_name $leaf] $inst
   dict set feeds [get_full_name $feed] $inst
+  # the trim buffer of the fine trim below, of the middle size to begin with
+  if {[info exists ::env(SRAM_TRIM_CELLS)]} {
+    set trim [insert_buffer -load_pins [get_pins [get_full_name $leaf]/A] \
+      -buffer_cell [lindex $::env(SRAM_TRIM_CELLS) [expr {[llength $::env(SRAM_TRIM_CELLS)] / 2}]] \
+      -location [list $x $y] -buffer_name clkbuf_sram_trim_$index -net_name clknet_sram_trim_$index]
+    dict set trims [get_full_name $feed] [get_full_name $trim]
+  }
   incr index
 }
 detailed_placement -max_displacement $::env(DPL_MAX_DISPLACEMENT)
@@ -793,83 +909,97 @@ utl::info FLW 63 "$restored sram feeds restored to their best tap"
 # fine trim
 # Taps stand a tree stage apart, 40 to 45 ps at FF in run 10g, which is
 # coarser than the room that a spread of 20 to 26 ps leaves the window
-# macros between the bounds. With SRAM_TRIM_CELLS set, a macro that still
-# misses a bound is put on the latest tap that leaves its middle at or above
-# the target, and its branch is then delayed: the feed buffer takes each
-# cell of the list and, where none comes within the tolerance, a trim buffer
-# stands between feed and leaf and both take each cell of the list. The
-# choice whose middle comes nearest the target is kept; a trim buffer, once
-# placed, stays.
-proc trim_branch {feed inst} {
-  global block lead_target dbu
-  set leaf_pin [lindex [dict keys [dict filter $::leaves value $inst]] 0]/A
-  set choices {}
-  foreach cell $::env(SRAM_TRIM_CELLS) {
-    replace_cell $feed $cell
-    lappend choices [list [expr {abs([lead_middle $inst] - $lead_target)}] $cell]
-  }
-  set best [lindex [lsort -real -index 0 $choices] 0]
-  set trim ""
-  if {[lindex $best 0] > [lead_tolerance $inst]} {
-    # the cell swaps above are not yet known to the wire estimates, which
-    # insert_buffer checks (EST-0104)
-    estimate_parasitics -placement
-    set leaf_xy [[$block findInst [file dirname $leaf_pin]] getLocation]
-    set trim [get_full_name [insert_buffer -load_pins [get_pins $leaf_pin] \
-      -buffer_cell [lindex $::env(SRAM_TRIM_CELLS) 0] -location [lmap value $leaf_xy {expr {$value / double($dbu)}}] \
-      -buffer_name clkbuf_sram_trim -net_name clknet_sram_trim]]
-    estimate_parasitics -placement
-    set choices {}
-    # A swap on the new nets leaves them without estimates (run 11's first
-    # stage read a_lo 27 ps early), so each choice is estimated afresh.
-    foreach trim_cell $::env(SRAM_TRIM_CELLS) {
-      replace_cell $trim $trim_cell
-      foreach cell $::env(SRAM_TRIM_CELLS) {
-        replace_cell $feed $cell
-        estimate_parasitics -placement
-        lappend choices [list [expr {abs([lead_middle $inst] - $lead_target)}] $cell $trim_cell]
-      }
-    }
-    set best [lindex [lsort -real -index 0 $choices] 0]
-    replace_cell $trim [lindex $best 2]
-  }
-  replace_cell $feed [lindex $best 1]
-  estimate_parasitics -placement
-  return [list [lindex $best 1] $trim [lindex $best 2]]
+# macros between the bounds. With SRAM_TRIM_CELLS set, each branch has a
+# trim buffer between its feed and its leaf from the start. A macro whose
+# middle is still off the target by more than its tolerance is sized on
+# its present tap and, when its clock is too late, also on the latest tap
+# that leaves its middle at or above the target: the trim buffer takes each
+# cell of SRAM_TRIM_CELLS and the feed each of SRAM_FEED_CELLS, and the
+# choice within the bounds whose middle comes nearest the target is kept.
+# The feed keeps to strong cells: on run 11's routed layout the two branches
+# whose feed the tree stage had made a BUFx2 came out 11 to 13 ps earlier
+# against their registers than on estimated wires, the others 1 to 8 ps.
+# The ECO round sizes these cells again on the routed parasitics.
+
+# distance outside the bounds, weighted to come first, plus the middle's
+# distance from the target
+proc lead_score {inst} {
+  global lead_floor lead_top lead_target
+  lassign [lead $inst] lead_latest lead_earliest
+  set outside [expr {max(0.0, $lead_floor - $lead_earliest) + max(0.0, $lead_latest - $lead_top)}]
+  return [expr {1000.0 * $outside + abs(($lead_latest + $lead_earliest) / 2 - $lead_target)}]
 }
 
+# the best sizes of the feed and trim buffer on the feed's present tap:
+# {score feed_cell trim_cell}
+proc trim_branch {feed inst} {
+  global trims
+  set trim [dict get $trims $feed]
+  set choices {}
+  foreach trim_cell $::env(SRAM_TRIM_CELLS) {
+    replace_cell $trim $trim_cell
+    estimate_parasitics -placement
+    foreach cell $::env(SRAM_FEED_CELLS) {
+      replace_cell $feed $cell
+      lappend choices [list [lead_score $inst] $cell $trim_cell]
+    }
+  }
+  return [lindex [lsort -real -index 0 $choices] 0]
+}
+
+proc set_feed_tap {feed net x y} {
+  global block
+  set feed_inst [$block findInst $feed]
+  set tap [[$feed_inst findITerm A] getNet]
+  if {$net ne $tap} {
+    disconnect_pin [$tap getName] $feed/A
+    connect_pin [$net getName] $feed/A
+    $feed_inst setLocation $x $y
+  }
+}
+
+# A macro off the middle by more than its tolerance is sized on its present
+# tap and, when its clock is too late, also on the latest tap that leaves
+# its middle at or above the target; the best of the two is kept.
 if {$bounded && [info exists ::env(SRAM_TRIM_CELLS)]} {
   set trimmed 0
   dict for {feed inst} $feeds {
-    lassign [lead $inst] lead_latest lead_earliest
-    if {$lead_earliest >= $lead_floor && $lead_latest <= $lead_top} {
+    set value [lead_middle $inst]
+    if {abs($value - $lead_target) <= [lead_tolerance $inst]} {
       continue
     }
-    set value [lead_middle $inst]
     set feed_inst [$block findInst $feed]
+    set tap [[$feed_inst findITerm A] getNet]
+    set options [list [list $tap {*}[$feed_inst getLocation]]]
     if {$value < $lead_target} {
-      # a clock too late goes to the latest tap that still leaves it early enough
-      set tap [[$feed_inst findITerm A] getNet]
       set now [net_arrival $tap]
-      set best ""
+      set earlier ""
       foreach row [taps] {
         if {$value + $now - [lindex $row 1] >= $lead_target} {
-          set best $row
+          set earlier [list [lindex $row 0] {*}[lrange $row 2 3]]
         }
       }
-      if {$best ne ""} {
-        lassign $best net arrival x y
-        if {$net ne $tap} {
-          disconnect_pin [$tap getName] $feed/A
-          connect_pin [$net getName] $feed/A
-          $feed_inst setLocation $x $y
-          estimate_parasitics -placement
-        }
+      if {$earlier ne "" && [lindex $earlier 0] ne $tap} {
+        lappend options $earlier
       }
     }
-    lassign [trim_branch $feed $inst] cell trim trim_cell
-    utl::info FLW 77 [format "%s: middle of the lead %s ps, feed %s, trim %s" [$inst getName] \
-      [ps [lead_middle $inst]] $cell [expr {$trim eq "" ? "none" : "$trim $trim_cell"}]]
+    set best ""
+    foreach option $options {
+      set_feed_tap $feed {*}$option
+      estimate_parasitics -placement
+      set result [trim_branch $feed $inst]
+      if {$best eq "" || [lindex $result 0] < [lindex $best 0]} {
+        set best [concat $result [list $option]]
+      }
+    }
+    lassign $best score cell trim_cell option
+    set_feed_tap $feed {*}$option
+    replace_cell [dict get $trims $feed] $trim_cell
+    replace_cell $feed $cell
+    estimate_parasitics -placement
+    lassign [lead $inst] lead_latest lead_earliest
+    utl::info FLW 77 [format "%s: lead %s / %s ps over earliest / latest, feed %s on %s, trim %s" [$inst getName] \
+      [ps $lead_earliest] [ps $lead_latest] $cell [[lindex $option 0] getName] $trim_cell]
     incr trimmed
   }
   if {$trimmed} {

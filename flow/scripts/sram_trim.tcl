@@ -5,8 +5,9 @@
 # register grew by 0.7 to 19.4 ps from the tree to the routed layout. Each
 # macro whose lead misses a bound, or whose middle of the two leads stands
 # off SRAM_LEAD_MIDDLE by more than SRAM_TRIM_SLACK (ps), has its branch
-# cells (the leaf below the macro, the feed at its tap and, where the tree
-# stage placed one, the trim buffer) swapped through SRAM_TRIM_CELLS. A
+# cells (the leaf below the macro and, where the tree stage placed one, the
+# trim buffer through SRAM_TRIM_CELLS, the feed at its tap through the
+# strong SRAM_FEED_CELLS) sized again. A
 # choice that slows the macro's clock pin at SS past the clock pin limit, or
 # past what it had, is dropped, and of the rest the one within the bounds
 # whose middle comes nearest the target is kept. Only cells change, never a tap, so every net
@@ -112,8 +113,10 @@ namespace eval sram_trim {
       }
       lassign [branch $inst] leaf trim feed
       set cells [list $leaf $feed]
+      set lists [list $::env(SRAM_TRIM_CELLS) $::env(SRAM_FEED_CELLS)]
       if {$trim ne ""} {
         lappend cells $trim
+        lappend lists $::env(SRAM_TRIM_CELLS)
       }
       set start [lmap cell $cells {[$cell getMaster] getName}]
       # The same cells again must give the same middle, or the swaps have
@@ -133,10 +136,10 @@ namespace eval sram_trim {
       set best_score [score $name $registers $floor $top $target]
       for {set pass 0} {$pass < 2} {incr pass} {
         set changed 0
-        foreach cell $cells {
+        foreach cell $cells masters $lists {
           set held [[$cell getMaster] getName]
           set keep $held
-          foreach master $::env(SRAM_TRIM_CELLS) {
+          foreach master $masters {
             if {$master eq $held} {
               continue
             }
