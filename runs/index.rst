@@ -71,6 +71,10 @@ Run    Change                         Stage reached     WNS, ps     TNS, ps     
 11     SRAM branch trim               clock tree        +41.4       0           +9.6 (FF)    n/a         n/a      n/a
 11                                    global route      +2.3        0           +10.0 (FF)   0           n/a      24,722
 11                                    detailed route    +43.1       0           +1.5 (FF)    0           0 (r)    24,722
+12     Launch copies, trim buffers    clock tree        +36.0       0           +9.6 (FF)    n/a         n/a      n/a
+12                                    global route      +27.5       0           +10.0 (FF)   0           n/a      n/a
+12                                    detailed route    +26.7       0           +3.0 (FF)    0           0 (r)    n/a
+12                                    ECO round 1       +26.7       0           +10.0 (FF)   n/a         failed   n/a
 =====  =============================  ================  ==========  ==========  ===========  ==========  =======  ============
 
 Run 10a's WNS is on release 1.0's extracted parasitics with propagated

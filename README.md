@@ -19,7 +19,8 @@ applicable), every own check of `make signoff` passed, and
 `signoff run signoff/penghu_agg.toml --release` passed on the same build
 (`runs/09_closure.rst`). That is release 1.0, below. The 1.2 GHz grade is
 **not signed off**: its RTL, constraints and flow settings are in, and it
-has been routed globally with its own flow (runs 10a to 10g), and one whole
+has been routed in detail with its own flow (runs 10a to 12; run 12's first
+ECO round failed in its detailed route), and one whole
 sign-off run, of the grade's RTL on release 1.0's clock tree stage and
 before any ECO, ended in `SIGNOFF FAIL` with 24 checks passed (run 10c).
 Its misses stand in `signoff/pending`.
@@ -222,33 +223,41 @@ the detailed route and later stages were not repeated from empty.
 Work on the 1.2 GHz grade changed files that release 1.0's stages read:
 the RTL files (grade logic under the define), `flow/scripts/synth.tcl`,
 `floorplan.tcl`, `place_global.tcl` and `cts.tcl` (new steps under settings
-that only the grade sets). Run with release 1.0's settings, they give the
-same results: the synthesized netlist is identical byte for byte to
+that only the grade sets), and, read by the ECO rounds and later stages,
+`flow/finish.mk` (the timing-final self-test now replaces the level's own
+period, and the SRAM trim setting) and `flow/scripts/eco.tcl` (which
+sources the SRAM trim only in a level that sets its cells). Run with
+release 1.0's settings, the stages through the clock tree give the same
+results: the synthesized netlist is identical byte for byte to
 release 1.0's, and so are `2_floorplan.odb`, `4_1_gpl.odb` and `5_cts.odb`
-rebuilt on 12 threads from release 1.0's inputs, so release 1.0's routed
-database and its sign-off stand. Release 1.0's `make signoff` was not run
-again from an empty build folder after these changes.
+rebuilt on 12 threads from release 1.0's inputs (`5_cts.odb` again at
+commit `b0f5e13`). The ECO rounds and the later stages of release 1.0 were
+not run again after the change of their inputs, and release 1.0's `make
+signoff` was not run again, from an empty build folder or otherwise; it
+must pass again before release 1.1.
 
 ## Open items
 
 ### 1.2 GHz grade
 
-* The grade's own flow has not been routed in detail, so it has no ECO,
-  views or whole sign-off run; `signoff/pending` lists the misses of run
-  10c's sign-off run with their figures.
-* The SRAM tap search of the grade misses lead bounds: run 10e ended with two
-  missed and run 10f with seven (`u_mrg_2` 90.7 ps over its latest launching
-  register, from leads measured before a delay buffer was added). With the
-  measurements reset after a delay buffer, the stage run again on run 10f's
-  placement missed five, 73.2 to 79.4 ps over the latest register: the taps
-  lie 40 to 45 ps apart, against 2.5 ps of tolerance for the window macros,
-  so the search needs finer steps. The bounds are checked before the
-  stage's repair only, and `make sram-lead` has not run on a routed
-  database of the grade.
-* The timing-final self-test in `flow/finish.mk` shortens the period by
-  replacing `-period 1000`, which the grade's constraints do not contain, so
-  it cannot run on the grade until the file changes; `flow/finish.mk` is an
-  input of release 1.0's ECO and later stages.
+* The grade's own flow is routed in detail (run 12, commit `b0f5e13`:
+  0 router violations, +26.7 ps setup at SS and +3.0 ps hold at FF on the
+  extracted parasitics before ECO, no overflow), but its first ECO round's
+  detailed route stopped on DRT-1231 (a pin without access point, each time
+  the scan enable pin of a different untouched flop) in all four sessions
+  that `flow/scripts/eco_round.sh` allows, so the grade has no finished
+  database, views or whole sign-off run. `signoff/pending` lists the misses
+  of run 10c's sign-off run with run 12's figures. The cause inside the
+  router was not found; release 1.0's rounds needed three sessions each.
+* The SRAM lead of the grade is within both bounds on run 12's routed
+  parasitics, after the clock tree stage clocks late launching registers
+  from higher up the tree and sizes a trim buffer on every branch (runs 11
+  and 12), but `make sram-lead` has not run on a finished database.
+* The timing-final self-test now replaces the level's period (commit
+  `adf81db`) and has not run on the grade.
+* Runs 11 and 12 were made with `make` in a worktree and not from a clean
+  checkout; the grade's release run from an empty build folder is still to
+  come.
 * One mutant survives on the grade's RTL: bit 46 of one copy of the capture
   register's forwarding from the write-back stage stuck at 0
   (`rtl/agg_merge.sv`). The bench forwards from that stage in `review_runs`,
