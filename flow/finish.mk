@@ -16,6 +16,12 @@ export ECO_EDITS ?=
 export ECO_SETUP_MARGIN = 5
 export ECO_SLEW_MARGIN  = 10
 export ECO_HOLD_MARGIN  = 10
+# The round's router is given every signal net again, from its guides,
+# in place of only the nets whose pins changed: an incremental route
+# stopped on a pin without access point (DRT-1231) in every session of
+# run 09's and run 12's rounds, and a stopped session took as long as a
+# whole route (flow/scripts/eco_route.tcl).
+export ECO_ROUTE_ALL    = 1
 
 # A level that sets SRAM_TRIM_CELLS has the first round swap the cells of
 # each SRAM clock branch whose lead misses a bound or whose middle stands

@@ -7,8 +7,14 @@ set_thread_count $::env(NUM_THREADS)
 # round a retry in the same session kept the failed route's state and stayed
 # at 475 violations, so the retry starts from the written database in a new
 # session: the pin is added to the stuck list, this session exits with 3,
-# and eco_round.sh starts the next one, which removes the wires of the nets
-# on each listed pin's cell and its neighbours before it routes.
+# and eco_round.sh starts the next one. Clearing only the stuck cell's
+# neighbourhood cost release 1.0's run 09 three sessions a round, and run
+# 12's first round stopped on a different untouched pin in each of four
+# sessions, each about 30 minutes to its stop, as long as a whole route.
+# So where ECO_ROUTE_ALL is 1, and in any session after a stop, the session
+# removes the wires of every signal net, keeps the global-route guides and
+# routes them all again; the wires of the nets on each listed pin's cell and
+# its neighbours go too. Clock nets keep their wires.
 read_db $::env(BUILD)/$::env(ECO_TO)_placed.odb
 set block [ord::get_db_block]
 set reports $::env(BUILD)/reports
@@ -21,6 +27,28 @@ if {[file exists $stuck_file]} {
   set stuck [split [string trim [read $stream]] "\n"]
   close $stream
 }
+# A routed signal net without guides would be left without a route, so
+# that stops the session.
+if {$::env(ECO_ROUTE_ALL) == 1 || [llength $stuck]} {
+  set rerouted 0
+  set unguided {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      lappend unguided [$net getName]
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  if {[llength $unguided]} {
+    utl::error FLW 106 "[llength $unguided] routed signal nets have no global-route guide: [lrange $unguided 0 9]"
+  }
+  utl::info FLW 107 "wires removed from all $rerouted routed signal nets, guides kept, [llength $stuck] pins stopped on earlier"
+}
+
 # The cell is looked up by its name as the router prints it, and with the
 # escapes taken off. Its own nets lose their wires, and so do the signal nets
 # of the cells beside it (one row up and down, 1 um either side), so that
