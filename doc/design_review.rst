@@ -179,10 +179,12 @@ budgets. The locked testbench stays as released.
        the pins still counts 4 cycles. The SRAM clock lead at FF is bounded
        on both sides: at least 40 ps over each macro's earliest launching
        register, at most 70 ps over its latest.
-     - RTL assertion on the pin registers; timing at SS on every SRAM input
-       pin in the grade's run records (runs 10c and 10d on estimated wires,
-       no routed run yet); ``make sram-lead LEVEL=penghu_agg_1g2`` with both
-       bounds, not yet run on a routed database
+     - RTL assertion on the pin registers; setup at SS and hold at FF on
+       every SRAM input pin in run 13's whole sign-off run (estimate, on the
+       macro's typical view); ``make sram-lead LEVEL=penghu_agg_1g2`` with
+       both bounds on run 13's final database: every macro at least 47.6 ps
+       over its earliest, and nine within 70 ps over their latest;
+       ``u_win_a_lo`` 70.5 ps, 0.5 ps over (open in the pending list)
    * - G2
      - The merge add and the lane accumulate are one-cycle loops that cannot
        take a pipeline stage. ``m2_from_m4[2]`` to ``m3_sum[694]`` had
@@ -197,7 +199,9 @@ budgets. The locked testbench stays as released.
        adder, nothing else in the loop.
      - ``review_runs`` and ``short_runs`` on the grade's RTL (pass); the RTL
        assertions of the merge and the flush queue; placed timing at SS on
-       both loops (run 10b: no merge or lane loop path under 60 ps)
+       both loops (run 10b: no merge or lane loop path under 60 ps); run
+       13's sign-off, whose five worst setup paths at SS (+24.4 to +49.3 ps)
+       hold neither loop
    * - G3
      - The fixed outline cannot hold 56% starting utilization with more
        cells. Release 1.0 starts at 55.82%, 281 um2 under the floorplan
@@ -209,8 +213,9 @@ budgets. The locked testbench stays as released.
        in that outline, measured and recorded with this reason. Release 1.0's
        56% target and check stay as they are.
      - The grade's floorplan check, which reports its utilization against
-       the fixed outline and a ceiling of 59% (57.74%, run 10b); global route
-       without overflow (run 10c)
+       the fixed outline and a ceiling of 59% (57.74%, run 10b; 57.79%, run
+       10f); global route without overflow and a clean detailed route (runs
+       10c and 13)
    * - G4
      - Scan chain ends are port registers, and release 1.0's worst port
        register was one. ``u_lanes.g_group[0].g_lane[5].u_lane.sum[19]_reg``
@@ -221,9 +226,11 @@ budgets. The locked testbench stays as released.
      - Each of the 16 chains ends on a flop beside the south pins, on the
        port registers' own leaves, and the port-register skew is designed to
        36 ps or less at every corner.
-     - Port-register skew at SS, TT and FF in the grade's sign-off (run 10d
-       on estimated wires: 33.9, 27.0 and 22.9 ps); the grade's floorplan
-       check on the chain ends; the scan shift simulation of the grade
+     - Port-register skew at SS, TT and FF in the grade's sign-off (run 13,
+       routed: 28.8, 20.9 and 16.3 ps of 1,319 registers); the grade's
+       floorplan check on the chain ends (run 13: the farthest 24.0 um from
+       its pin, reach 40 um); the scan shift simulation of the grade through
+       all 16 chains (run 13, pass)
    * - G5
      - Port budgets scaled with the period understated the wires outside.
        ``out_ready`` crosses the die from the combination engine, about
@@ -235,3 +242,5 @@ budgets. The locked testbench stays as released.
        550 and 500 ps in ``func``, 5 ns in ``shift``), and the tile absorbs
        the shorter period behind its pin registers.
      - The grade's ``sdc`` and ``slack`` checks in its whole sign-off run
+       (run 13: ``out_ready`` to its capture register +49.3 ps at SS, the
+       outputs +86.1 ps at SS)

@@ -26,8 +26,44 @@ built by ``make handoff LEVEL=penghu_agg_1g2`` into
 ``build/penghu_agg_1g2/handoff/``. Both grades keep the cell name
 ``penghu_agg``, because the top module is the same, so their views must never
 meet in one library or one netlist: a chip uses the views of exactly one
-grade. The grade's figures stand beside release 1.0's in the table below once
-the grade has a signed-off run; it has none yet.
+grade. Apart from the period, the grade's constraints keep release 1.0's
+port budgets in picoseconds, uncertainty, derates, driving cell and loads,
+so the port timing section below holds for both.
+
+The grade's figures stand beside release 1.0's below. Release 1.0's are
+from run 09, the grade's from run 13 (commit ``e29ba52``), each on the
+parasitics extracted from its routed layout. Figures that rest on the
+SRAM's typical view (the SRAM lead, power, IR drop) are estimates.
+
+===================================  ==========================  ==========================
+Item                                 ``penghu_agg`` (run 09)     ``penghu_agg_1g2`` (run 13)
+===================================  ==========================  ==========================
+Period, ``func`` / ``shift``         1.0 ns / 10 ns              833.3 ps / 10 ns
+Mean register clock arrival          370.0 / 270.7 / 214.6 ps    330.0 / 241.6 / 192.3 ps
+(insertion delay), SS / TT / FF
+Port registers against the mean,     42.2 / 28.6 / 20.9 ps of    28.8 / 20.9 / 16.3 ps of
+SS / TT / FF, worst                  1,315, limit 50 ps          1,319, limit 41.7 ps
+Clock slew at register pins, worst   46.5 ps                     30.4 ps
+at TT (limit 60 ps)
+SRAM clock lead at FF                53.3 to 105.9 ps over the   57.8 to 70.5 ps over the
+                                     latest launching register   latest (bound 70 ps,
+                                                                 missed by 0.5 ps on
+                                                                 ``u_win_a_lo``), 47.6 to
+                                                                 57.9 ps over the earliest
+                                                                 (bound 40 ps)
+Setup WNS at SS, ``func``            +14.9 ps                    +24.4 ps
+Hold WNS at FF, ``func``             +9.7 ps                     +6.7 ps
+Power on the workload, TT            83.0 mW                     102.0 mW
+Static IR drop, VDD / VSS            0.40% / 0.44%               0.48% / 0.50%
+Scan                                 16 chains, 11,364 flops,    16 chains, 12,608 flops,
+                                     10 ns shift                 10 ns shift, every chain
+                                                                 end within 24.0 um of its
+                                                                 pin
+Cells after synthesis                61,487                      64,582
+===================================  ==========================  ==========================
+
+The sections below give release 1.0's figures; the grade's are in the
+table above and in its run record.
 
 Views
 -----

@@ -75,6 +75,12 @@ Run    Change                         Stage reached     WNS, ps     TNS, ps     
 12                                    global route      +27.5       0           +10.0 (FF)   0           n/a      n/a
 12                                    detailed route    +26.7       0           +3.0 (FF)    0           0 (r)    n/a
 12                                    ECO round 1       +26.7       0           +10.0 (FF)   n/a         failed   n/a
+13     ECO routes from guides         clock tree        +36.0       0           +9.6 (FF)    n/a         n/a      n/a
+13                                    global route      +27.5       0           +10.0 (FF)   0           n/a      n/a
+13                                    detailed route    +26.7       0           +3.0 (FF)    0           0 (r)    n/a
+13                                    ECO round 1       +32.9       0           +9.0 (FF)    n/a         0 (r)    n/a
+13                                    ECO round 2       +24.4       0           +6.7 (FF)    n/a         0 (r)    n/a
+13     First grade sign-off           sign-off run      +24.4       0           +6.7 (FF)    0           0        24,643
 =====  =============================  ================  ==========  ==========  ===========  ==========  =======  ============
 
 Run 10a's WNS is on release 1.0's extracted parasitics with propagated
@@ -83,3 +89,5 @@ clocks; its TNS was not summed. Run 10b's placements have ideal clocks. Runs
 global-route estimates, except run 10c's sign-off row, which is sign-off's
 on extracted parasitics. Run 11's detailed-route row is the flow's own
 timing on the routed layout's extracted parasitics, before any ECO round.
+Run 13's ECO rows are each round's result after its route, as the next
+stage read it on extracted parasitics (round 2's from the finish stage).

@@ -17,13 +17,21 @@ RECORD=--record` at commit `33b56c4`, ended in `SIGNOFF PASS` (27 checks
 passed; lock, frozen, antenna, rebuilt, levels, faults and record not
 applicable), every own check of `make signoff` passed, and
 `signoff run signoff/penghu_agg.toml --release` passed on the same build
-(`runs/09_closure.rst`). That is release 1.0, below. The 1.2 GHz grade is
-**not signed off**: its RTL, constraints and flow settings are in, and it
-has been routed in detail with its own flow (runs 10a to 12; run 12's first
-ECO round failed in its detailed route), and one whole
-sign-off run, of the grade's RTL on release 1.0's clock tree stage and
-before any ECO, ended in `SIGNOFF FAIL` with 24 checks passed (run 10c).
-Its misses stand in `signoff/pending`.
+(`runs/09_closure.rst`). That is release 1.0, below. The 1.2 GHz grade
+**passes the sign-off command** in its first whole run, run 13
+(`runs/13_grade_signoff.rst`, commit `e29ba52`): `make signoff
+LEVEL=penghu_agg_1g2 NUM_THREADS=12 RECORD=--record` from an empty build
+folder rebuilt every stage, and its `signoff run` failed only on four
+pending rows under which nothing failed any more; with those rows removed,
+`signoff run signoff/penghu_agg_1g2.toml --record` on the same build ended
+in `SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt, levels,
+faults and record not applicable). Of the own checks of `make signoff`,
+every one passed with its self-test but `make sram-lead`: the clock of
+`u_win_a_lo` leads its latest launching register by 70.5 ps at FF, 0.5 ps
+over the grade's bound of 70 ps (`signoff/pending`). The grade is not yet
+released: that miss stays open, its release run from a clean checkout is
+still to come, and release 1.0's `make signoff` has not run again since
+files its ECO rounds read changed (open items).
 
 ## Targets and results, release 1.0
 
@@ -57,31 +65,32 @@ SRAMs' typical-only model and are estimates.
 The grade is the level `penghu_agg_1g2`: the same function, bench, lanes,
 macros, ports, outline, pins and M9 straps, at 833.3 ps. The define
 `PENGHU_AGG_1G2` in `designs/penghu_agg_1g2.json` selects its deeper
-pipelines (`doc/specification.rst`, Speed grade 1.2 GHz). Its figures come
-from function checks, the runs of its own flow to global route (timing from
-the flow's own reports, with the flow's constraints), and one whole sign-off
-run, run 10c, of the grade's RTL on release 1.0's clock tree stage before any
-ECO.
+pipelines (`doc/specification.rst`, Speed grade 1.2 GHz). Every figure is
+from run 13's whole `signoff run` on the routed and extracted layout (commit
+`e29ba52`) unless another run is named. Every path through an SRAM, the
+SRAM lead, and the power and drop figures rest on the SRAMs' typical-only
+model and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.2 GHz (833.3 ps) at SS, 5% OCV, 30 ps setup uncertainty | +20.7 ps at SS after global route and repair (+40.4 ps after the clock tree); not signed off. Run 10c's whole sign-off run, on release 1.0's clock tree stage and before any ECO, missed by 4.0 ps | 10g (`150e929`), 10c |
-| Hold | 8 ps uncertainty, every corner, both modes | +10.0 ps at FF after global route; not signed off (run 10c before any ECO: -12.6 ps at SS on one scan input) | 10f, 10c |
-| SRAM clock lead at FF | at least 40 ps over each macro's earliest launching register, at most 70 ps over its latest | 40.4 to 66.6 ps over the earliest, 49.0 to 79.4 ps over the latest, five bounds missed after the clock tree (estimate; seven in run 10f before the search's fix, two in run 10e) | 10g |
-| Port register skew | 41.7 ps (5% of the period), designed to 36 ps | 17.0 ps at SS, 12.8 ps at TT, 10.2 ps at FF after the clock tree, on estimated wires; run 10c's sign-off measured 37.8 ps at SS on release 1.0's tree | 10f, 10c |
-| Clock pin slew | at most 60 ps at TT | 27.5 ps after the clock tree | 10f |
-| Global-route overflow | none | none | 10f |
-| Sustained rate | at least 28 MACs per cycle | 31.27 (`+test=workload`), 30.61 at D = 64 | 10b (`1aa6741`) |
-| Size | planned 65,000, ceiling 130,000 | 64,565 cells after synthesis, 12,608 flops | 10f |
-| Die area | at most 43,423 um2 | 43,423 um2, release 1.0's outline | 10b |
+| Clock | 1.2 GHz (833.3 ps) at SS, 5% OCV, 30 ps setup uncertainty | +24.4 ps at SS; +118.4 ps at TT, +153.8 ps at FF | 13 |
+| Hold | 8 ps uncertainty, every corner, both modes | +30.0 ps at SS, +16.1 ps at TT, +6.7 ps at FF | 13 |
+| SRAM clock lead at FF | at least 40 ps over each macro's earliest launching register, at most 70 ps over its latest | 47.6 to 57.9 ps over the earliest; 57.8 to 66.4 ps over the latest for nine macros, 70.5 ps for `u_win_a_lo`, 0.5 ps over the bound (`make sram-lead` fails, open items; estimate) | 13 |
+| Port register skew | 41.7 ps (5% of the period), designed to 36 ps | 28.8 ps at SS, 20.9 ps at TT, 16.3 ps at FF, worst of 1,319 port registers | 13 |
+| Clock pin slew | at most 60 ps at TT | 30.4 ps, worst register clock pin | 13 |
+| Global-route overflow | none | none | 13 |
+| DRC, LVS, antennas | no class of error beyond a stock block's | no marker of the 258 rules the deck ran; LVS passes; the kit has no antenna rules | 13 |
+| Static IR drop | 3% per rail, 3.6 mW per SRAM | 0.48% on VDD (3.4 mV), 0.50% on VSS (3.5 mV), estimate | 13 |
+| Power | reported | 102.0 mW on the workload, estimate | 13 |
+| Sustained rate | at least 28 MACs per cycle | 31.27 MACs per cycle (`+test=workload`), 30.61 at D = 64 | 13 |
+| Size | planned 65,000, ceiling 130,000 | 64,582 cells after synthesis, 12,608 flops | 13 |
+| Die area | at most 43,423 um2 | 43,423 um2, release 1.0's outline | 13 |
 | Starting utilization | what the cells give in the fixed outline | 57.79% (ceiling 59% in the grade's floorplan check) | 10f |
-| SLVT share | at most 28% of cells | 16.8% after placement (`make check-floorplan`) | 10f |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | `60f8096` |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100%; 1 survivor, listed below | `60f8096` |
+| SLVT share | at most 28% of cells | 16.8% of 64,461 placed cells (`make check-floorplan`) | 13 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | 13 |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100%; 1 survivor, listed below | 13 |
 | Release 1.0 beside it | RTL without the define equals release 1.0's | synthesized netlist identical byte for byte; `scripts/rtl_equiv.sh` against release 1.0's RTL: 37,136 points proved | 10b |
-| IR drop, power | 3% per rail, 3.6 mW per SRAM | 0.61% on VSS, 102.7 mW on the workload (estimates) | 10c |
-| DRC, LVS | no class of error beyond a stock block's | pass on run 10c's routed layout | 10c |
-| Views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | not built | |
+| Views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built by `make handoff LEVEL=penghu_agg_1g2`; `compare.rpt` passed: 852 of 852 LEF pin rectangles found in the GDS, and 2,572 Liberty arcs a corner within 2 ps of the block at SS and FF (clock-to-output at most 1.82 ps early) | 13 |
 
 ## Testbench runs
 
@@ -156,11 +165,13 @@ Each own check has a `-selftest` target that spoils its input and passes
 only when the check fails on it. `make signoff RECORD=--record` also writes
 the run's figures to `runs/signoff.csv`. The detailed route took 1 h 10 min
 on 12 threads (`NUM_THREADS`, 4 by default) and 29 GB in run 09. Each ECO
-round routes in sessions of its own (`flow/scripts/eco_round.sh`): one
-session takes 30 to 40 minutes and 30 GB, since the router works through the
-whole die however few nets changed, and a session that stops on a pin
-without access point (DRT-1231) is followed by another, at most four. Both
-rounds of run 09 needed three.
+round routes in a session of its own (`flow/scripts/eco_round.sh`), and
+since `ECO_ROUTE_ALL = 1` (commit `e29ba52`) it removes the wires of every
+signal net and routes them all again from their global-route guides, which
+took 54 minutes and 30 GB in run 13's first round on 12 threads. Routing
+only the changed nets stopped on a pin without access point (DRT-1231) in
+every session of run 09's and run 12's rounds, each stop as late as a whole
+route; a session that stops so is followed by another, at most three.
 `scripts/rtl_equiv.sh FROZEN_RTL_DIR` proves the RTL equal to a copy of the
 frozen RTL (27 minutes, 3.7 GB).
 
@@ -225,8 +236,10 @@ the RTL files (grade logic under the define), `flow/scripts/synth.tcl`,
 `floorplan.tcl`, `place_global.tcl` and `cts.tcl` (new steps under settings
 that only the grade sets), and, read by the ECO rounds and later stages,
 `flow/finish.mk` (the timing-final self-test now replaces the level's own
-period, and the SRAM trim setting) and `flow/scripts/eco.tcl` (which
-sources the SRAM trim only in a level that sets its cells). Run with
+period, the SRAM trim setting, and `ECO_ROUTE_ALL = 1`, with which
+`flow/scripts/eco_route.tcl` routes every signal net again in each round)
+and `flow/scripts/eco.tcl` (which sources the SRAM trim only in a level
+that sets its cells). Run with
 release 1.0's settings, the stages through the clock tree give the same
 results: the synthesized netlist is identical byte for byte to
 release 1.0's, and so are `2_floorplan.odb`, `4_1_gpl.odb` and `5_cts.odb`
@@ -240,24 +253,20 @@ must pass again before release 1.1.
 
 ### 1.2 GHz grade
 
-* The grade's own flow is routed in detail (run 12, commit `b0f5e13`:
-  0 router violations, +26.7 ps setup at SS and +3.0 ps hold at FF on the
-  extracted parasitics before ECO, no overflow), but its first ECO round's
-  detailed route stopped on DRT-1231 (a pin without access point, each time
-  the scan enable pin of a different untouched flop) in all four sessions
-  that `flow/scripts/eco_round.sh` allows, so the grade has no finished
-  database, views or whole sign-off run. `signoff/pending` lists the misses
-  of run 10c's sign-off run with run 12's figures. The cause inside the
-  router was not found; release 1.0's rounds needed three sessions each.
-* The SRAM lead of the grade is within both bounds on run 12's routed
-  parasitics, after the clock tree stage clocks late launching registers
-  from higher up the tree and sizes a trim buffer on every branch (runs 11
-  and 12), but `make sram-lead` has not run on a finished database.
-* The timing-final self-test now replaces the level's period (commit
-  `adf81db`) and has not run on the grade.
-* Runs 11 and 12 were made with `make` in a worktree and not from a clean
-  checkout; the grade's release run from an empty build folder is still to
-  come.
+* The grade is signed off on run 13's build, made from an empty build folder
+  in the project's own checkout, not from a clean clone; its release run
+  (`make signoff` of the level from an empty build folder in a clean
+  checkout, then `signoff run signoff/penghu_agg_1g2.toml --release`) is
+  still to come, so release 1.1 is not made.
+* Hold at FF is +6.7 ps on the final parasitics. The ECO rounds repair hold
+  to a 10 ps margin on the parasitics they read, and the second round's
+  route of every signal net took 3.3 ps back; no repair follows the last
+  route.
+* Since `ECO_ROUTE_ALL = 1`, each ECO round routes all 68,700 signal nets
+  again, 54 to 59 minutes a round on 12 threads, about 15 to 20 minutes
+  longer than the whole detailed route; neither of run 13's rounds stopped
+  on a pin without access point. The cause of the stops in the incremental
+  route (run 09, run 12) was not found inside the router.
 * One mutant survives on the grade's RTL: bit 46 of one copy of the capture
   register's forwarding from the write-back stage stuck at 0
   (`rtl/agg_merge.sv`). The bench forwards from that stage in `review_runs`,
@@ -266,13 +275,20 @@ must pass again before release 1.1.
 
 ### Release 1.0
 
-* Each ECO round's detailed route stopped on DRT-1231 (a pin whose only
-  access point lies outside the route box of the router's worker) in its
-  third iteration, on nets the round did not touch: twice in each round of
-  run 09. The flow routes again in a fresh session with the wires of the
-  stuck cell's and its neighbours' nets removed, at most four sessions, and
-  each stop costs about 30 minutes; the cause inside the router was not
-  found.
+* Release 1.0's `make signoff` has not run again since the files its ECO
+  rounds and later stages read changed (`flow/finish.mk`,
+  `flow/scripts/eco.tcl`, and `flow/scripts/eco_route.tcl` with
+  `eco_round.sh`, which now route every signal net again in each round).
+  Its stages through global route were rebuilt on this machine from an
+  empty build folder (on 12 threads, beside the grade's run 13), and its
+  detailed route was stopped so that the grade's sign-off run had the
+  memory. It must pass again before release 1.1.
+* Each ECO round's detailed route of run 09 stopped on DRT-1231 (a pin whose
+  only access point lies outside the route box of the router's worker) in
+  its third iteration, on nets the round did not touch, twice in each
+  round; the flow then routed again in a fresh session with the wires of the
+  stuck cell's and its neighbours' nets removed. The flow now routes every
+  signal net again in each round (above), which release 1.0 has not yet run.
 * One mutant survives: the clock of one output-queue gate inverted. It moves
   that entry's load to the falling edge of the same cycle, with the same
   data, and the readout credits never read an entry in the cycle it is
