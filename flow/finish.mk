@@ -23,9 +23,11 @@ export ECO_HOLD_MARGIN  = 10
 # whole route (flow/scripts/eco_route.tcl).
 export ECO_ROUTE_ALL    = 1
 
-# A level that sets SRAM_TRIM_CELLS has the first round swap the cells of
+# A level that sets SRAM_TRIM_CELLS has each ECO round swap the cells of
 # each SRAM clock branch whose lead misses a bound or whose middle stands
-# more than this far off SRAM_LEAD_MIDDLE on the routed parasitics (ps).
+# more than this far off SRAM_LEAD_MIDDLE on the routed parasitics (ps), and
+# the finish stage swap a branch that still misses a bound to other
+# threshold flavours of its cells.
 export SRAM_TRIM_SLACK = 5
 
 # An output's last cell stands at most this far from its pin (um, along x
@@ -60,8 +62,16 @@ $(BUILD)/6_3_eco_ff.spef: $(BUILD)/6_3_eco_ss.spef
 
 $(eval $(call stage,eco_final,$(BUILD)/6_4_eco.odb,$(ECO_INPUTS) $(BUILD)/6_3_eco.odb $(BUILD)/6_3_eco_ss.spef $(BUILD)/6_3_eco_ff.spef,ECO_FROM=6_3_eco ECO_TO=6_4_eco ECO_EDITS= bash $(SCRIPTS)/eco_round.sh $(OPENROAD)))
 
+# parasitics after the last route, for the SRAM branch flavours that the
+# finish stage chooses in a level that trims the SRAM branches
+ifneq ($(SRAM_TRIM_CELLS),)
+$(eval $(call stage,extract_final,$(BUILD)/6_4_eco_ss.spef,$(EXTRACT) $(BUILD)/6_4_eco.odb,EXTRACT_FROM=6_4_eco $(OPENROAD) $(SCRIPTS)/extract_routed.tcl))
+$(BUILD)/6_4_eco_ff.spef: $(BUILD)/6_4_eco_ss.spef
+FINISH_TRIM = $(SCRIPTS)/sram_trim.tcl $(SCRIPTS)/clock_arrivals.tcl $(BUILD)/6_4_eco_ss.spef $(BUILD)/6_4_eco_ff.spef
+endif
+
 # fill, netlist, parasitics and constraints
-$(eval $(call stage,finish,$(BUILD)/final.odb,$(SCRIPTS)/finish.tcl $(SCRIPTS)/port_names.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS) $(BUILD)/6_4_eco.odb,$(OPENROAD) $(SCRIPTS)/finish.tcl))
+$(eval $(call stage,finish,$(BUILD)/final.odb,$(SCRIPTS)/finish.tcl $(SCRIPTS)/port_names.tcl $(SCRIPTS)/extract.tcl $(FINISH_INPUTS) $(FINISH_TRIM) $(BUILD)/6_4_eco.odb,$(OPENROAD) $(SCRIPTS)/finish.tcl))
 
 $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.sdc $(BUILD)/final_ss.spef $(BUILD)/final_ff.spef: $(BUILD)/final.odb
 

@@ -112,8 +112,31 @@ latest); after that round's route of every signal net it stood at
 earlier. The trim's estimate keeps the old parasitics of the nets whose
 pins it changes, and those nets were routed again after it. A swap of the
 branch's buffers to another threshold flavour of the same size changes no
-pin shape, so it could follow the last route without routing; the flow has
-no such step yet.
+pin shape, so it can follow the last route without routing.
+
+Probe 13b: the finish stage with such a swap
+--------------------------------------------
+
+The finish stage was then given that step (``flow/scripts/sram_trim.tcl``
+in flavour mode, called from ``flow/scripts/finish.tcl`` on parasitics
+extracted from ``6_4_eco.odb``, only for a macro that misses a bound). It
+was run by hand, not through ``make``, in a scratch build folder on a copy
+of run 13's ``6_4_eco.odb`` with the level's environment on 3 threads:
+``extract_routed.tcl``, ``finish.tcl``, then ``sram_lead.tcl``, the script
+of ``make sram-lead``.
+
+* The step swapped one branch, ``u_win_a_lo``'s: leaf BUFx8 LVT to RVT,
+  feed BUFx8 LVT to RVT, trim BUFx12 LVT to SLVT; its leads went from
+  56.7 / 70.5 ps to 49.1 / 62.8 ps over earliest / latest.
+* The finish stage's own timing stayed at +24.4 ps setup at SS and +6.7 ps
+  hold at FF.
+* ``sram_lead.tcl`` passed: 10 macros, least lead over the earliest register
+  47.6 ps, most over the latest 66.4 ps.
+
+A first probe on the final database, one cell at a time, read 64.5 / 50.8
+ps for the feed alone in RVT and 64.7 / 51.0 ps for the trim alone. No
+GDS, views or sign-off run were made from the probe's database, and the
+grade's ``make signoff`` has not run with the step.
 
 The window macros' spreads (13.7 to 15.3 ps) are above the 12 ps at which
 the clock tree stage moves late launching registers up the tree; it measured

@@ -63,6 +63,9 @@ if {$::env(ECO_EDITS) ne ""} {
 # SRAM branch trim on the routed parasitics, in the levels that set it
 if {[info exists ::env(SRAM_TRIM_CELLS)]} {
   source [file join [file dirname [info script]] sram_trim.tcl]
+  set sram_trim_lines [sram_trim::run size]
+  lappend summary {*}$sram_trim_lines
+  lappend summary "sram trim: [llength $sram_trim_lines] branches sized again"
 }
 # repair
 # The slew margin covers the nets that the router lengthens after repair.

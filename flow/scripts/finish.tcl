@@ -14,6 +14,24 @@ foreach lib $::env(FAST_LIB_FILES) {
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
+# SRAM branch flavours after the last route, in the levels that trim the
+# SRAM branches: a macro whose clock lead misses a bound on the routed
+# parasitics has its branch cells swapped to another threshold flavour,
+# which keeps every wire (flow/scripts/sram_trim.tcl). The constraints and
+# parasitics are read again below, after the final extraction.
+if {[info exists ::env(SRAM_TRIM_CELLS)]} {
+  read_parasitics $::env(BUILD)/6_4_eco
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  read_parasitics $::env(BUILD)/6_4_eco
+  source [file join [file dirname [info script]] sram_trim.tcl]
+  set lines [sram_trim::run flavour]
+  set stream [open $reports/6_final_sram.rpt w]
+  puts $stream [join [concat $lines [list "sram trim: [llength $lines] branches swapped to other flavours"]] "\n"]
+  close $stream
+  utl::info FLW 83 "sram trim: [llength $lines] branches swapped to other flavours after the last route"
+}
+
 # fill
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -1,18 +1,25 @@
 # SRAM branch trim on the routed database
-# Sourced by eco.tcl where the level sets SRAM_TRIM_CELLS, with the routed
-# parasitics read. The clock tree stage places each macro's lead on
-# estimated wires, and routing moves it: in run 09 the leads over the latest
-# register grew by 0.7 to 19.4 ps from the tree to the routed layout. Each
-# macro whose lead misses a bound, or whose middle of the two leads stands
-# off SRAM_LEAD_MIDDLE by more than SRAM_TRIM_SLACK (ps), has its branch
-# cells (the leaf below the macro and, where the tree stage placed one, the
-# trim buffer through SRAM_TRIM_CELLS, the feed at its tap through the
-# strong SRAM_FEED_CELLS) sized again. A
-# choice that slows the macro's clock pin at SS past the clock pin limit, or
-# past what it had, is dropped, and of the rest the one within the bounds
-# whose middle comes nearest the target is kept. Only cells change, never a tap, so every net
+# Sourced with the routed parasitics read, by eco.tcl and by finish.tcl
+# where the level sets SRAM_TRIM_CELLS. The clock tree stage places each
+# macro's lead on estimated wires, and routing moves it: in run 09 the leads
+# over the latest register grew by 0.7 to 19.4 ps from the tree to the
+# routed layout. Each macro whose lead misses a bound, or whose middle of
+# the two leads stands off SRAM_LEAD_MIDDLE by more than SRAM_TRIM_SLACK
+# (ps), has its branch cells (the leaf below the macro and, where the tree
+# stage placed one, the trim buffer through SRAM_TRIM_CELLS, the feed at its
+# tap through the strong SRAM_FEED_CELLS) sized again. A choice that slows
+# the macro's clock pin at SS past the clock pin limit, or past what it had,
+# is dropped, and of the rest the one within the bounds whose middle comes
+# nearest the target is kept. Only cells change, never a tap, so every net
 # keeps its extracted parasitics while the choices are timed; eco.tcl then
-# legalizes the swapped cells and routes their nets again.
+# legalizes the swapped cells and routes their nets again ("run size").
+#
+# The route after the last sizing moves the leads again (run 13: 50.9 /
+# 66.9 ps expected on u_win_a_lo, 56.7 / 70.5 ps routed). So the finish
+# stage, after the last route, takes each macro that misses a bound and
+# tries the same cells in the other threshold flavours of VT_TAGS ("run
+# flavour"). A flavour has the same outline and pin shapes, so the wires
+# and their parasitics stand and nothing is routed again.
 source [file join [file dirname [info script]] clock_arrivals.tcl]
 
 namespace eval sram_trim {
@@ -93,12 +100,28 @@ namespace eval sram_trim {
     return [list $leaf $trim $upper]
   }
 
-  proc run {} {
+  # the same cell in each threshold flavour that the libraries hold
+  proc flavours {master} {
+    if {![regexp {^(.*_ASAP7_75t_)[A-Z]+$} $master -> base]} {
+      utl::error FLW 114 "sram trim: no threshold flavour in the cell name $master"
+    }
+    set found {}
+    foreach tag $::env(VT_TAGS) {
+      if {[get_lib_cells -quiet */$base$tag] ne ""} {
+        lappend found $base$tag
+      }
+    }
+    return $found
+  }
+
+  # mode size: the cell lists of the level, for a middle off the target too;
+  # mode flavour: the present cells' own flavours, for a missed bound only
+  proc run {mode} {
     variable block
     set floor [expr {$::env(SRAM_LEAD_EARLIEST_MIN) * 1e-12}]
     set top [expr {$::env(SRAM_LEAD_LATEST_MAX) * 1e-12}]
     set target [expr {$::env(SRAM_LEAD_MIDDLE) * 1e-12}]
-    set slack [expr {$::env(SRAM_TRIM_SLACK) * 1e-12}]
+    set slack [expr {$mode eq "flavour" ? 1.0 : $::env(SRAM_TRIM_SLACK) * 1e-12}]
     set lines {}
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] ne $::env(MACRO_NAME)} {
@@ -117,6 +140,9 @@ namespace eval sram_trim {
       if {$trim ne ""} {
         lappend cells $trim
         lappend lists $::env(SRAM_TRIM_CELLS)
+      }
+      if {$mode eq "flavour"} {
+        set lists [lmap cell $cells {flavours [[$cell getMaster] getName]}]
       }
       set start [lmap cell $cells {[$cell getMaster] getName}]
       # The same cells again must give the same middle, or the swaps have
@@ -160,14 +186,11 @@ namespace eval sram_trim {
         }
       }
       lassign [leads $name $registers] new_latest new_earliest
-      lappend lines [format "sram trim %s: lead %s / %s ps over earliest / latest, cells %s, now %s / %s ps, cells %s" \
-        $name [ps $earliest] [ps $latest] $start [ps $new_earliest] [ps $new_latest] \
+      lappend lines [format "sram trim (%s) %s: lead %s / %s ps over earliest / latest, cells %s, now %s / %s ps, cells %s" \
+        $mode $name [ps $earliest] [ps $latest] $start [ps $new_earliest] [ps $new_latest] \
         [lmap cell $cells {[$cell getMaster] getName}]]
     }
     return $lines
   }
 }
 
-set sram_trim_lines [sram_trim::run]
-lappend summary {*}$sram_trim_lines
-lappend summary "sram trim: [llength $sram_trim_lines] branches sized again"

@@ -28,9 +28,13 @@ in `SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt, levels,
 faults and record not applicable). Of the own checks of `make signoff`,
 every one passed with its self-test but `make sram-lead`: the clock of
 `u_win_a_lo` leads its latest launching register by 70.5 ps at FF, 0.5 ps
-over the grade's bound of 70 ps (`signoff/pending`). The grade is not yet
-released: that miss stays open, its release run from a clean checkout is
-still to come, and release 1.0's `make signoff` has not run again since
+over the grade's bound of 70 ps (`signoff/pending`). The finish stage now
+swaps such a branch to other threshold flavours of its cells, which keeps
+every wire (`flow/scripts/sram_trim.tcl`, flavour mode); run by hand on run 13's last ECO
+database, it took that lead to 62.8 ps and `make sram-lead`'s script passed
+(`runs/13_grade_signoff.rst`, probe 13b), but no `make signoff` has run with
+it. The grade is not yet released: that miss stays open until one does,
+its release run from a clean checkout is still to come, and release 1.0's `make signoff` has not run again since
 files its ECO rounds read changed (open items).
 
 ## Targets and results, release 1.0
@@ -149,7 +153,7 @@ as an input of every stage of the grade.
 | `make cts` | register tree, SRAM branch, port registers, repair after the tree |
 | `make route` | global route with repair, detailed route (`6_2_drt.odb`) |
 | `make eco` | extraction of the routed database and two ECO rounds, each on parasitics extracted from its own start and routed in sessions of its own (`6_3_eco.odb`, `6_4_eco.odb`) |
-| `make finish` | fill, `final.odb`, `final.def`, `final.v`, `final_ss.spef`, `final_ff.spef`, `final.sdc` |
+| `make finish` | in the grade, a swap of each SRAM clock branch that misses a lead bound to other threshold flavours of its cells, on parasitics extracted after the last route; then fill, `final.odb`, `final.def`, `final.v`, `final_ss.spef`, `final_ff.spef`, `final.sdc` |
 | `make gds` | `final.gds`, streamed by KLayout with the kit's cell layouts |
 | `make views` | `penghu_agg.lef`, `penghu_agg_ss.lib`, `penghu_agg_ff.lib`, one corner a session |
 | `make timing-final` | routed timing by mode and corner, and the enable-path report, which fails on any miss |
