@@ -45,7 +45,7 @@ ECO round 2, repair             6 min         before: +32.9 ps setup at SS, +27.
                                               ``u_win_a_lo`` again
 ECO round 2, route              58 min 45 s   68,943 signal nets in one session,
                                               0 violations, peak 30.2 GB
-Finish, GDS, views              11 min        flow's timing on the final parasitics:
+Finish, GDS, views              5 min         flow's timing on the final parasitics:
                                               +24.4 ps setup at SS, +6.7 ps hold at FF
 Whole ``signoff run``           13 min        see below
 ==============================  ============  ==========================================

@@ -193,10 +193,12 @@ database, the floorplan check with its self-test, the four-state reset
 simulation and the scan shift simulation.
 
 The whole sign-off, `make signoff`, needs the routed layout and is not part
-of CI. From a clean checkout it takes about four hours on 12 threads when
-each ECO round routes in one session, most of it in the detailed routes;
-run 09, whose rounds needed three sessions each, spent about five hours in
-them.
+of CI. From an empty build folder the grade's took 4 h 18 min on 12
+threads in run 13 (3 h 40 min to the views, of it 2 h 32 min in the three
+detailed routes, then 13 minutes of `signoff run` and 24 of own checks),
+with release 1.0's stages to global route running beside it for the first
+45 minutes; run 09 of release 1.0, whose ECO rounds needed three route
+sessions each, took about five hours in its routes alone.
 CI took 18 minutes on this machine with a detailed route running beside it.
 
 ## RTL freeze
