@@ -285,10 +285,12 @@ must pass again before release 1.1.
   rounds and later stages read changed (`flow/finish.mk`,
   `flow/scripts/eco.tcl`, and `flow/scripts/eco_route.tcl` with
   `eco_round.sh`, which now route every signal net again in each round).
-  Its stages through global route were rebuilt on this machine from an
-  empty build folder (on 12 threads, beside the grade's run 13), and its
-  detailed route was stopped so that the grade's sign-off run had the
-  memory. It must pass again before release 1.1.
+  Its stages through detailed route were rebuilt on this machine from an
+  empty build folder on 12 threads, beside the grade's run 13: global route
+  read +7.4 ps setup at SS and +3.1 ps hold at FF, as in run 09, and the
+  detailed route ended with 0 violations in 40 min 52 s (peak 29.4 GB). Its
+  ECO rounds, finish, views and sign-off were not run. It must pass again
+  before release 1.1.
 * Each ECO round's detailed route of run 09 stopped on DRT-1231 (a pin whose
   only access point lies outside the route box of the router's worker) in
   its third iteration, on nets the round did not touch, twice in each
