@@ -30,12 +30,13 @@ every one passed with its self-test but `make sram-lead`: the clock of
 `u_win_a_lo` leads its latest launching register by 70.5 ps at FF, 0.5 ps
 over the grade's bound of 70 ps (`signoff/pending`). The finish stage now
 swaps such a branch to other threshold flavours of its cells, which keeps
-every wire (`flow/scripts/sram_trim.tcl`, flavour mode); run by hand on run 13's last ECO
-database, it took that lead to 62.8 ps and `make sram-lead`'s script passed
-(`runs/13_grade_signoff.rst`, probe 13b), but no `make signoff` has run with
-it. The grade is not yet released: that miss stays open until one does,
-its release run from a clean checkout is still to come, and release 1.0's `make signoff` has not run again since
-files its ECO rounds read changed (open items).
+every wire (`flow/scripts/sram_trim.tcl`, flavour mode); run by hand on
+run 13's last ECO database, it took that lead to 62.8 ps and `make
+sram-lead`'s script passed (`runs/13_grade_signoff.rst`, probe 13b), but no
+`make signoff` has run with it. The grade is not yet released: that miss
+stays open until one does, its release run from a clean checkout is still
+to come, and release 1.0's `make signoff` has not run again since files its
+ECO rounds read changed (open items).
 
 ## Targets and results, release 1.0
 
