@@ -47,9 +47,11 @@ it.
        D = 128 the edge queue ran dry and the rate fell to 26 or 27 MACs per
        cycle.
      - high
-     - FEATURE blocks of at most 32 rows interleave with EDGE blocks, and the
-       edge queue holds at least 48 edges. The condition for full rate is
-       stated in the interface.
+     - FEATURE blocks of at most 32 rows interleave with EDGE blocks. The
+       edge queue holds four beats of up to 16 edges of one EDGE block each
+       (64 edges when the blocks fill their beats), which covers the 32 cycles
+       of a FEATURE block at F = 32. The condition for full rate is stated in
+       the interface.
      - ``workload``; ``review_d64`` records the rate at D = 64
    * - R5
      - The kit's SRAM model ORs each write into the stored word, so a rewritten

@@ -255,11 +255,11 @@ Reset
 
 ``rst_n`` is active low and synchronous. It is captured in one flop at the
 south edge and spread through a register tree, so it acts three cycles after
-the pin. ``clk`` must run throughout. One cycle of ``rst_n`` low is enough,
-and the testbench applies resets of 1 to 6 cycles in mid-traffic. Count cycle
-t as the first in which ``rst_n`` is low at the pin and cycle u as the first in
-which it is high again. The cycles are those of the Penghu-AGG interface
-(Reset).
+the pin. ``clk`` must run throughout. ``rst_n`` must be low for at least two
+cycles. The testbench applies resets of 1 to 6 cycles in mid-traffic, the
+one-cycle ones below that minimum. Count cycle t as the first in which
+``rst_n`` is low at the pin and cycle u as the first in which it is high
+again. The cycles are those of the Penghu-AGG interface (Reset).
 
 =================================================  ===========
 Event                                              Cycle
@@ -274,14 +274,15 @@ First beat can be transferred (``in_ready`` high)  u+3
 =============  ==========================================  ====================================
 Port           Until t+3 and during reset                  After reset
 =============  ==========================================  ====================================
-``in_ready``   Works normally until t+2, then low          First high at u+3 at the earliest
+``in_ready``   Works normally until t+2, then low          High at u+3
 ``in_valid``   A beat accepted before t+3 is lost,         The sender starts again once
                whatever the length of the reset            ``in_ready`` has fallen and risen,
                                                            and the first packet is a CONFIG
                                                            or a FEATURE block
 ``in_data``    As ``in_valid``                             As ``in_valid``
 ``out_valid``  Beats before t+3 are valid, then low        Low until a result is ready
-``out_data``   Holds the last beat sent                    Undefined until the first beat
+``out_data``   Holds the last beat sent until t+2, then    Undefined until the first beat
+               undefined
 ``out_ready``  No beat leaves from t+3 on, whatever its    As in normal operation
                level
 ``scan_out``   Not defined in functional mode              Not defined in functional mode

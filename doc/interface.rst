@@ -62,9 +62,10 @@ and t+1, and none leaves from t+2 until ``out_ready`` has been high again. The
 downstream buffer must accept those two beats. The specification's limit is
 four.
 
-``out_data`` changes only at the start of a cycle in which ``out_valid`` is
-high. Between beats it holds the last beat sent; before the first beat after a
-reset it is undefined.
+Apart from a reset, ``out_data`` changes only at the start of a cycle in which
+``out_valid`` is high, and between beats it holds the last beat sent. When
+``rst_n`` is first low in cycle t, ``out_data`` is undefined from cycle t+3
+until the first beat after the reset.
 
 Packets
 -------
@@ -166,8 +167,9 @@ Stream order
 
 The sender keeps these rules.
 
-1. The intervals come in order and their parities alternate. An interval's
-   CONFIG comes before any of its EDGE blocks.
+1. The intervals come in order and their parities alternate. The first
+   interval after a reset may have either parity. An interval's CONFIG comes
+   before any of its EDGE blocks.
 2. The occupied shards of an interval come in increasing shard index. An
    unoccupied shard sends nothing.
 3. Each occupied shard sends all its rows in FEATURE blocks of at most 32
@@ -263,9 +265,9 @@ Flushes accepted by the merge                  At most one per 2 cycles on
                                                average
 FEATURE rows written to a window half          One per cycle
 Beats leaving after ``out_ready`` falls        At most 2
-Sustained MACs per cycle, F = 32, at least 8   At least 28
-edges per destination per shard, no
-backpressure
+Sustained MACs per cycle, any F, at least 8    At least 28
+edges per destination per shard in each pass,
+no backpressure
 =============================================  ===============================
 
 Reset
@@ -274,15 +276,16 @@ Reset
 ``rst_n`` is active low and synchronous. It is captured in a flop at the south
 edge and spread through a register tree, so it acts a few cycles after the pin.
 Count cycle t as the first cycle in which ``rst_n`` is low at the pin, and cycle
-u as the first in which it is high again.
+u as the first in which it is high again. ``rst_n`` must be low for at least
+two cycles.
 
 ================================================  ===========================
 Event                                             Cycle
 ================================================  ===========================
 ``in_ready`` and ``out_valid`` low                From t+3 on
 Logic behind the ports in reset                   From t+3 to u+2
-``in_ready`` can first be high, so the first      u+3
-beat can be transferred
+``in_ready`` high, so the first beat can be       u+3
+transferred
 ================================================  ===========================
 
 A beat accepted before cycle t+3 is lost, whatever the length of the reset, so
@@ -304,8 +307,8 @@ A header beat of kind 0 or 4 to 15               The beat is dropped, and the
                                                  next beat is read as a header
 A FEATURE block for shard k+2 before the last    The block waits for a window
 EDGE block of shard k                            half that is never released.
-                                                 ``in_ready`` stays low until
-                                                 reset
+                                                 ``in_ready`` can stay low
+                                                 until reset
 The CONFIG of interval n+2 before the last       The CONFIG waits for a slot
 EDGE block of interval n                         that is never released.
                                                  ``in_ready`` stays low until
@@ -316,9 +319,9 @@ An EDGE block of a shard whose rows never come   The edges wait for the half;
                                                  reset
 Occupancy bits at N or above                     Ignored
 A destination degree over 256 in one interval    Sums wrap modulo 2^24
-An EDGE block whose parity has no CONFIG, a      The results are undefined
-destination of D or more, a slot of S or more,   until the next reset; the
-a pass of C or more, D*C or S*C over 256,        tile keeps running
+An EDGE block whose parity has no CONFIG, a      The results are undefined,
+destination of D or more, a slot of S or more,   and ``in_ready`` can stay
+a pass of C or more, D*C or S*C over 256,        low, until the next reset
 two intervals of one parity in succession, or
 shard fields that disagree with the occupancy
 ===============================================  =============================

@@ -185,10 +185,11 @@ Ingest
 The skid buffer holds two beats, and ``in_ready`` is a flop that is high when
 the buffer will have room after the current cycle. The header decode holds a
 CONFIG until its parity's slot is free. EDGE beats enter the edge queue, which
-holds at least 48 edges. FEATURE beats enter the feature write queue, which
-splits each beat into two rows. A FEATURE block holds the ingest port for up to
-32 cycles, because the window takes one row per cycle, and the edge queue
-covers that gap at F = 32.
+has four entries. Each entry holds one beat of up to 16 edges of one EDGE block,
+so the queue holds 64 edges when the blocks fill their beats. FEATURE beats
+enter the feature write queue, which splits each beat into two rows. A FEATURE
+block holds the ingest port for up to 32 cycles, because the window takes one
+row per cycle, and the edge queue covers that gap at F = 32.
 
 Flow control
 ------------
@@ -541,7 +542,10 @@ read of its sum                                                   earlier than 9
 Readout credits (6)               5 cycles        6 cycles        One read per
                                                                   cycle, with no
                                                                   spare credit
-Edge queue over a FEATURE block   48 edges        48 edges        Unchanged
+Edge queue over a FEATURE block   4 beats of up   4 beats of up   Covers the 32
+                                  to 16 edges     to 16 edges     cycles of a
+                                  (64 in full     (64 in full     FEATURE block
+                                  beats)          beats)          at F = 32
 ================================  ==============  ==============  ================
 
 A flush queue entry is rewritten no earlier than its credit's way round the
