@@ -3,7 +3,8 @@
 module reset_x_tb;
 
   localparam int RESET_START = 2;
-  localparam int RESET_CYCLES = 4;
+  // the shortest reset that the interface allows
+  localparam int RESET_CYCLES = 2;
   localparam int CYCLES = 400;
   localparam int EXPECTED_BEATS = 13;
 

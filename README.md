@@ -164,7 +164,7 @@ as an input of every stage of the grade.
 | `make check-floorplan` | floorplan and scan targets held against the placed database |
 | `make bench` | `signoff run --only lock,design,bench` |
 | `make scan-sim` | shift simulation through all 16 chains of the placed netlist |
-| `make reset-x-sim` | four-state Icarus simulation: no control output unknown after reset |
+| `make reset-x-sim` | four-state Icarus simulation: no control output unknown after a reset of two cycles, the shortest that the interface allows |
 
 Each own check has a `-selftest` target that spoils its input and passes
 only when the check fails on it. `make signoff RECORD=--record` also writes
