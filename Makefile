@@ -70,9 +70,14 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_2_dpl.odb timing
 
+# registers loaded under a stall, by fan-out in the rtl
+STALL_REGISTERS = $(BUILD)/reports/stall_registers.txt
+export STALL_REGISTERS
+$(eval $(call stage,stall_registers,$(STALL_REGISTERS),$(SCRIPTS)/stall_registers.py $(RTL_FILES) $(DESIGN_JSON),$(YOSYS) -q -y $(SCRIPTS)/stall_registers.py))
+
 # placed timing
 TIMING_REPORT = { TIMING_MODE=func $(OPENROAD) $(SCRIPTS)/report_timing.tcl && TIMING_MODE=shift $(OPENROAD) $(SCRIPTS)/report_timing.tcl; }
-$(eval $(call stage,timing,$(BUILD)/reports/4_2_dpl_timing_ss.rpt,$(SCRIPTS)/report_timing.tcl $(FLOW_INPUTS) $(SHIFT_SDC) $(BUILD)/4_2_dpl.odb,export TIMING_ODB=$(BUILD)/4_2_dpl.odb; $(TIMING_REPORT)))
+$(eval $(call stage,timing,$(BUILD)/reports/4_2_dpl_timing_ss.rpt,$(SCRIPTS)/report_timing.tcl $(FLOW_INPUTS) $(SHIFT_SDC) $(STALL_REGISTERS) $(BUILD)/4_2_dpl.odb,export TIMING_ODB=$(BUILD)/4_2_dpl.odb; $(TIMING_REPORT)))
 
 timing: $(BUILD)/reports/4_2_dpl_timing_ss.rpt
 

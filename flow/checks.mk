@@ -105,3 +105,46 @@ check-floorplan-chain-selftest: $(BUILD)/2_floorplan.odb $(BUILD)/4_2_dpl.odb
 	fi; \
 	grep "^MISS chain" $(BUILD)/selftest/chain.log
 endif
+
+# enable paths
+# The final report reads the list of registers loaded under a stall. Two more
+# self-tests run with the one in the finish stage. The first limits the data
+# pin of u_issue.current_valid_reg, which has no clock gate, to 10 ps in a
+# copy of the functional constraints, and passes only when the verdict fails
+# on the registers loaded under a stall. The second holds scan_en high in a
+# copy of the shift constraints, so that no clock edge passes the gates, and
+# passes only when the verdict counts the untimed registers behind them.
+.PHONY: timing-final-stall-selftest timing-final-shift-selftest
+
+$(BUILD)/reports/final_timing_ss.rpt: $(STALL_REGISTERS)
+
+timing-final-selftest: timing-final-stall-selftest timing-final-shift-selftest
+
+TIMING_SELFTEST = $(BUILD)/timing_selftest
+STALL_SPOIL = u_issue.current_valid_reg/D
+
+timing-final-stall-selftest: $(BUILD)/final.odb $(BUILD)/final_ss.spef $(STALL_REGISTERS)
+	@mkdir -p $(TIMING_SELFTEST)/stall/reports
+	@grep -q "^$(subst /D,,$(STALL_SPOIL))$$" $(STALL_REGISTERS) \
+	  || { echo "selftest: $(STALL_SPOIL) is not in $(STALL_REGISTERS)"; exit 1; }
+	@{ cat $(FUNC_SDC); echo "set_max_delay 10 -to [get_pins {$(STALL_SPOIL)}]"; } > $(TIMING_SELFTEST)/stall/func.sdc
+	@TIMING_MODE=func TIMING_ODB=$(BUILD)/final.odb TIMING_SPEF=$(BUILD)/final FUNC_SDC=$(TIMING_SELFTEST)/stall/func.sdc \
+	  BUILD=$(TIMING_SELFTEST)/stall $(OPENROAD) $(SCRIPTS)/report_timing.tcl > $(TIMING_SELFTEST)/stall/run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "FLW-0041.*registers loaded under a stall ss max: 1 failing" $(TIMING_SELFTEST)/stall/run.log; then \
+	  echo "selftest: the 10 ps limit at $(STALL_SPOIL) was not caught (exit $$status)"; exit 1; \
+	fi; \
+	grep "FLW-0041" $(TIMING_SELFTEST)/stall/run.log | cut -c1-200
+	@echo "selftest: the 10 ps limit at $(STALL_SPOIL) was caught"
+
+timing-final-shift-selftest: $(BUILD)/final.odb $(BUILD)/final_ss.spef $(STALL_REGISTERS)
+	@mkdir -p $(TIMING_SELFTEST)/shift/reports
+	@{ cat $(SHIFT_SDC); echo "set_case_analysis 1 [get_ports scan_en]"; } > $(TIMING_SELFTEST)/shift/shift.sdc
+	@TIMING_MODE=shift TIMING_ODB=$(BUILD)/final.odb TIMING_SPEF=$(BUILD)/final SHIFT_SDC=$(TIMING_SELFTEST)/shift/shift.sdc \
+	  BUILD=$(TIMING_SELFTEST)/shift $(OPENROAD) $(SCRIPTS)/report_timing.tcl > $(TIMING_SELFTEST)/shift/run.log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! grep -q "FLW-0041.*registers behind clock gates ss max: [0-9]* failing, [1-9][0-9]* untimed" $(TIMING_SELFTEST)/shift/run.log; then \
+	  echo "selftest: the untimed registers behind the gates were not caught (exit $$status)"; exit 1; \
+	fi; \
+	grep "FLW-0041" $(TIMING_SELFTEST)/shift/run.log | cut -c1-200
+	@echo "selftest: the untimed registers behind the gates were caught in the shift mode"

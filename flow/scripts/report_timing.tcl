@@ -88,6 +88,32 @@ while {[llength $queue]} {
   }
 }
 
+# registers loaded under a stall
+# a register without a clock gate takes its load enable as a multiplexer in
+# front of D, so it is found by the fan-out of the stall-controlled enables
+# in the rtl. each line of the list is one register bit, by every name that
+# its flop can take.
+set stall_pins {}
+set stall_missing {}
+set stream [open $::env(STALL_REGISTERS)]
+foreach line [split [read $stream] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set pin NULL
+  foreach name $line {
+    set pin [sta::find_pin $name/D]
+    if {$pin ne "NULL"} break
+  }
+  if {$pin ne "NULL"} {
+    lappend stall_pins $pin
+  } else {
+    lappend stall_missing [lindex $line 0]
+  }
+}
+close $stream
+if {![llength $stall_pins]} {
+  utl::error FLW 115 "no register of $::env(STALL_REGISTERS) found in [file tail $odb]"
+}
+
 proc report_endpoints {file title pins corner side} {
   set slacks {}
   if {[llength $pins]} {
@@ -132,10 +158,14 @@ proc report_endpoints {file title pins corner side} {
 set file [open ${stem}_enable_paths_$mode.rpt w]
 puts $file "[file tail $odb], mode $mode ($sdc), $parasitics"
 puts $file "clock gates [llength $gates], enable pins [llength $enable_pins], gated register inputs [llength $gated_pins]"
-if {$mode eq "shift"} {
-  puts $file "OpenSTA passes no clock edge through a gate whose SE is held high, so registers behind gates are untimed here"
+puts $file "registers loaded under a stall: [llength $stall_pins] data pins, [llength $stall_missing] not in the database"
+foreach name $stall_missing {
+  puts $file "  not in the database: $name"
 }
 set misses {}
+if {[llength $stall_missing]} {
+  lappend misses "[llength $stall_missing] registers loaded under a stall not in the database"
+}
 foreach corner {ss ff} {
   foreach side {max min} {
     lassign [report_endpoints $file "clock-gate enables" $enable_pins $corner $side] failing untimed
@@ -143,20 +173,24 @@ foreach corner {ss ff} {
       lappend misses "clock-gate enables $corner $side: $failing failing, $untimed untimed"
     }
     lassign [report_endpoints $file "registers behind clock gates" $gated_pins $corner $side] failing untimed
-    if {$failing} {
-      lappend misses "registers behind clock gates $corner $side: $failing failing"
+    if {$failing || ($mode eq "shift" && $untimed)} {
+      lappend misses "registers behind clock gates $corner $side: $failing failing, $untimed untimed"
+    }
+    lassign [report_endpoints $file "registers loaded under a stall" $stall_pins $corner $side] failing untimed
+    if {$failing || $untimed} {
+      lappend misses "registers loaded under a stall $corner $side: $failing failing, $untimed untimed"
     }
   }
 }
 close $file
 
 # verdict
-# A routed database must have every clock-gate enable timed and every
-# enable path met. The scan enables of gated registers stay untimed, since
-# both modes hold scan_en.
+# A routed database must have every enable path timed and met. Only in the
+# functional mode may the scan pins of gated registers stay untimed, because
+# scan_en is held low there and free in the shift mode.
 if {[info exists ::env(TIMING_SPEF)] && [llength $misses]} {
   utl::error FLW 41 "enable paths in mode $mode: [join $misses {; }]"
 }
 if {[info exists ::env(TIMING_SPEF)]} {
-  utl::info FLW 42 "enable paths in mode $mode: every clock-gate enable timed, every path met"
+  utl::info FLW 42 "enable paths in mode $mode: every clock-gate enable and stall register timed, every path met"
 }
