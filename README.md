@@ -157,7 +157,7 @@ as an input of every stage of the grade.
 | `make finish` | in the grade, a swap of each SRAM clock branch that misses a lead bound to other threshold flavours of its cells, on parasitics extracted after the last route; then fill, `final.odb`, `final.def`, `final.v`, `final_ss.spef`, `final_ff.spef`, `final.sdc` |
 | `make gds` | `final.gds`, streamed by KLayout with the kit's cell layouts |
 | `make views` | `penghu_agg.lef`, `penghu_agg_ss.lib`, `penghu_agg_ff.lib`, one corner a session |
-| `make timing-final` | routed timing by mode and corner, and the enable-path report, which fails on any miss |
+| `make timing-final` | routed timing by mode and corner, and the enable-path report of the clock-gate enables, the registers behind the gates and the registers loaded under a stall (`flow/scripts/stall_registers.py` finds them by fan-out of the stall enables in the RTL); it fails on a negative slack and on an untimed pin, except the scan pins behind the gates in the functional mode |
 | `make sram-lead` | each macro's clock lead over its launching registers at FF on the final database, which fails under 40 ps |
 | `make handoff` | every hand-off view in `build/penghu_agg/handoff/`, with a manifest and a comparison of the views against the block |
 | `make signoff` | everything above as far as its inputs changed, the whole `signoff run`, the own checks and a summary |
