@@ -12,7 +12,7 @@ chip holds 64 tiles, one per HBM3E channel. A channel delivers 64 bits at
 
 The tile is hardened flat on ASAP7. The design, top module and sign-off level
 are all named ``penghu_agg``. Its ports, packets, results and reset behaviour
-are given in the interface document (doc/interface.rst); this document gives the
+are given in the interface document; this document gives the
 implementation, its floorplan and clocking, and the sizes and margins that the
 implementation rests on.
 
@@ -370,21 +370,21 @@ Timing plan
 Every budget below is at SS, from a period of 1000 ps less 30 ps of
 uncertainty and the 5% derate.
 
-=================================  ============================================
-Path                               Budget
-=================================  ============================================
-``in_data`` pin to its flop        450 ps outside the tile; the flop is placed
-                                   at the west edge
-SRAM ``rd_out`` to the I2 register 240 ps access and about 80 ps of wire from
-                                   the macro edge into the band
-Broadcast I3 to the lanes          One full stage across about 100 um, from
-                                   replicated registers
-8x8 signed multiply                One stage
-24-bit accumulate, merge add       One stage each, with the forwarding mux
-Shift, round, saturate             Two stages
-``out_ready`` to its flop          550 ps outside; the flop is placed at the
-                                   east edge
-=================================  ============================================
+===================================  ============================================
+Path                                 Budget
+===================================  ============================================
+``in_data`` pin to its flop          450 ps outside the tile; the flop is placed
+                                     at the west edge
+SRAM ``rd_out`` to the I2 register   240 ps access and about 80 ps of wire from
+                                     the macro edge into the band
+Broadcast I3 to the lanes            One full stage across about 100 um, from
+                                     replicated registers
+8x8 signed multiply                  One stage
+24-bit accumulate, merge add         One stage each, with the forwarding mux
+Shift, round, saturate               Two stages
+``out_ready`` to its flop            550 ps outside; the flop is placed at the
+                                     east edge
+===================================  ============================================
 
 Synthesis maps with LVT first and RVT and SLVT allowed, without the stock
 full-adder map. SLVT may be at most 28% of cells. Placed timing at SS, with scan
@@ -475,8 +475,8 @@ I3          Element byte i to lane i; weight, first flag and valid      lanes
 I4a         Booth digits 0 and 1 and digits 2 and 3 of the weight, two  lane
             12-bit half products
 I4b         Product as high half x 16 + low half                        lane
-I5          ``acc = first ? product : acc + product``, the select after lane
-            the adder, from the slice's own first-flag register
+I5          ``acc = first ? product : acc + product``, the select       lane
+            after the adder, from the slice's own first-flag register
 F           The accumulators hold a finished run; flush to the merge    lanes
 A0          Flush queue head or readout pointer, port arbitration,      merge
             written-bit test, pop, readout credit
@@ -485,8 +485,8 @@ M0          SRAM pins driven from the pin registers, one copy of        merge
             chosen
 M1          SRAM access, capture of the row, of the write-back stage's  merge
             sum or of zero; the flush's sum leaves the queue
-M2          Row + sum and write-back sum + sum side by side, the select merge
-            last
+M2          Row + sum and write-back sum + sum side by side, the        merge
+            select last
 M3          Write back from the pins                                    merge
 R1 to R3    Readout tag and capture, shift decoded at R2                merge,
                                                                         output
