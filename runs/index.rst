@@ -81,6 +81,9 @@ Run    Change                         Stage reached     WNS, ps     TNS, ps     
 13                                    ECO round 1       +32.9       0           +9.0 (FF)    n/a         0 (r)    n/a
 13                                    ECO round 2       +24.4       0           +6.7 (FF)    n/a         0 (r)    n/a
 13     First grade sign-off           sign-off run      +24.4       0           +6.7 (FF)    0           0        24,643
+14     Clean clone, flavour swap      global route      +27.5       0           +10.0 (FF)   0           n/a      n/a
+14                                    ECO round 2       +24.4       0           +6.7 (FF)    n/a         0 (r)    n/a
+14     Grade sign-off, clean clone    sign-off run      +24.4       0           +6.7 (FF)    0           0        24,643
 =====  =============================  ================  ==========  ==========  ===========  ==========  =======  ============
 
 Run 10a's WNS is on release 1.0's extracted parasitics with propagated
@@ -91,3 +94,6 @@ on extracted parasitics. Run 11's detailed-route row is the flow's own
 timing on the routed layout's extracted parasitics, before any ECO round.
 Run 13's ECO rows are each round's result after its route, as the next
 stage read it on extracted parasitics (round 2's from the finish stage).
+Run 14 repeated run 13 from an empty build folder in a clean clone, with
+the finish stage's swap of an SRAM branch to other threshold flavours; its
+stages through the second ECO round gave run 13's figures.

@@ -24,7 +24,7 @@ penghu_agg_1g2,excepted_endpoints,0
 penghu_agg_1g2,exceptions,1
 penghu_agg_1g2,hold_slack_ns,0.006655
 penghu_agg_1g2,period_ns,0.8333
-penghu_agg_1g2,power_mw,101.965
+penghu_agg_1g2,power_mw,101.97
 penghu_agg_1g2,setup_slack_ns,0.024355
 penghu_agg_1g2,synth_cells,64582
 penghu_agg_1g2,timed_endpoints,66507

@@ -18,25 +18,20 @@ passed; lock, frozen, antenna, rebuilt, levels, faults and record not
 applicable), every own check of `make signoff` passed, and
 `signoff run signoff/penghu_agg.toml --release` passed on the same build
 (`runs/09_closure.rst`). That is release 1.0, below. The 1.2 GHz grade
-**passes the sign-off command** in its first whole run, run 13
-(`runs/13_grade_signoff.rst`, commit `e29ba52`): `make signoff
-LEVEL=penghu_agg_1g2 NUM_THREADS=12 RECORD=--record` from an empty build
-folder rebuilt every stage, and its `signoff run` failed only on four
-pending rows under which nothing failed any more; with those rows removed,
-`signoff run signoff/penghu_agg_1g2.toml --record` on the same build ended
+is **signed off** in run 14 (`runs/14_grade_signoff.rst`): `make signoff
+LEVEL=penghu_agg_1g2 NUM_THREADS=12 RECORD=--record` at commit `772e75b`,
+in a clean clone with an empty build folder, rebuilt every stage and ended
 in `SIGNOFF PASS` (28 checks passed; frozen, antenna, rebuilt, levels,
-faults and record not applicable). Of the own checks of `make signoff`,
-every one passed with its self-test but `make sram-lead`: the clock of
-`u_win_a_lo` leads its latest launching register by 70.5 ps at FF, 0.5 ps
-over the grade's bound of 70 ps (`signoff/pending`). The finish stage now
-swaps such a branch to other threshold flavours of its cells, which keeps
-every wire (`flow/scripts/sram_trim.tcl`, flavour mode); run by hand on
-run 13's last ECO database, it took that lead to 62.8 ps and `make
-sram-lead`'s script passed (`runs/13_grade_signoff.rst`, probe 13b), but no
-`make signoff` has run with it. The grade is not yet released: that miss
-stays open until one does, its release run from a clean checkout is still
-to come, and release 1.0's `make signoff` has not run again since files its
-ECO rounds read changed (open items).
+faults and record not applicable); every own check of `make signoff` passed
+with its self-test, `make sram-lead` among them now that the finish stage
+swaps a late SRAM clock branch to other threshold flavours of its cells
+after the last route; and `signoff run signoff/penghu_agg_1g2.toml
+--release` on the same build, with the clone pulled to commit `ab773cf`
+(which removes the pending row of the SRAM lead and changes no input of a
+stage), ended in `SIGNOFF PASS` (29 passed, the record with 17 of 17
+figures). Release 1.1 is not made: release 1.0's `make signoff` must pass
+again first, and has not run since files its ECO rounds read changed (open
+items).
 
 ## Targets and results, release 1.0
 
@@ -71,31 +66,34 @@ The grade is the level `penghu_agg_1g2`: the same function, bench, lanes,
 macros, ports, outline, pins and M9 straps, at 833.3 ps. The define
 `PENGHU_AGG_1G2` in `designs/penghu_agg_1g2.json` selects its deeper
 pipelines (`doc/specification.rst`, Speed grade 1.2 GHz). Every figure is
-from run 13's whole `signoff run` on the routed and extracted layout (commit
-`e29ba52`) unless another run is named. Every path through an SRAM, the
+from run 14's whole `signoff run` on the routed and extracted layout (commit
+`772e75b`, from an empty build folder in a clean clone) unless another run
+is named; run 13 (commit `e29ba52`) gave the same figures but the SRAM lead
+of `u_win_a_lo` and 101.965 mW of power. Every path through an SRAM, the
 SRAM lead, and the power and drop figures rest on the SRAMs' typical-only
 model and are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 1.2 GHz (833.3 ps) at SS, 5% OCV, 30 ps setup uncertainty | +24.4 ps at SS; +118.4 ps at TT, +153.8 ps at FF | 13 |
-| Hold | 8 ps uncertainty, every corner, both modes | +30.0 ps at SS, +16.1 ps at TT, +6.7 ps at FF | 13 |
-| SRAM clock lead at FF | at least 40 ps over each macro's earliest launching register, at most 70 ps over its latest | 47.6 to 57.9 ps over the earliest; 57.8 to 66.4 ps over the latest for nine macros, 70.5 ps for `u_win_a_lo`, 0.5 ps over the bound (`make sram-lead` fails, open items; estimate) | 13 |
-| Port register skew | 41.7 ps (5% of the period), designed to 36 ps | 28.8 ps at SS, 20.9 ps at TT, 16.3 ps at FF, worst of 1,319 port registers | 13 |
-| Clock pin slew | at most 60 ps at TT | 30.4 ps, worst register clock pin | 13 |
-| Global-route overflow | none | none | 13 |
-| DRC, LVS, antennas | no class of error beyond a stock block's | no marker of the 258 rules the deck ran; LVS passes; the kit has no antenna rules | 13 |
-| Static IR drop | 3% per rail, 3.6 mW per SRAM | 0.48% on VDD (3.4 mV), 0.50% on VSS (3.5 mV), estimate | 13 |
-| Power | reported | 102.0 mW on the workload, estimate | 13 |
-| Sustained rate | at least 28 MACs per cycle | 31.27 MACs per cycle (`+test=workload`), 30.61 at D = 64 | 13 |
-| Size | planned 65,000, ceiling 130,000 | 64,582 cells after synthesis, 12,608 flops | 13 |
-| Die area | at most 43,423 um2 | 43,423 um2, release 1.0's outline | 13 |
+| Clock | 1.2 GHz (833.3 ps) at SS, 5% OCV, 30 ps setup uncertainty | +24.4 ps at SS; +118.4 ps at TT, +153.7 ps at FF | 14 |
+| Hold | 8 ps uncertainty, every corner, both modes | +30.0 ps at SS, +16.1 ps at TT, +6.7 ps at FF | 14 |
+| SRAM clock lead at FF | at least 40 ps over each macro's earliest launching register, at most 70 ps over its latest | 47.6 to 57.9 ps over the earliest, 57.7 to 66.4 ps over the latest (`make sram-lead`); `u_win_a_lo` at 62.8 ps over its latest after the finish stage swapped its branch to other threshold flavours, 70.5 ps before; estimate | 14 |
+| Port register skew | 41.7 ps (5% of the period), designed to 36 ps | 28.8 ps at SS, 20.9 ps at TT, 16.3 ps at FF, worst of 1,319 port registers | 14 |
+| Clock pin slew | at most 60 ps at TT | 30.4 ps, worst register clock pin | 14 |
+| Global-route overflow | none | none | 14 |
+| DRC, LVS, antennas | no class of error beyond a stock block's | no marker of the 258 rules the deck ran; LVS passes; the kit has no antenna rules | 14 |
+| Static IR drop | 3% per rail, 3.6 mW per SRAM | 0.48% on VDD (3.4 mV), 0.50% on VSS (3.5 mV), estimate | 14 |
+| Power | reported | 102.0 mW on the workload, estimate | 14 |
+| Sustained rate | at least 28 MACs per cycle | 31.27 MACs per cycle (`+test=workload`), 30.61 at D = 64 | 14 |
+| Size | planned 65,000, ceiling 130,000 | 64,582 cells after synthesis, 12,608 flops | 14 |
+| Die area | at most 43,423 um2 | 43,423 um2, release 1.0's outline | 14 |
 | Starting utilization | what the cells give in the fixed outline | 57.79% (ceiling 59% in the grade's floorplan check) | 10f |
 | SLVT share | at most 28% of cells | 16.8% of 64,461 placed cells (`make check-floorplan`) | 13 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | 13 |
-| Mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100%; 1 survivor, listed below | 13 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.4% of branches | 14 |
+| Mutants | 85% of 30 and 70% of 20 in control logic | 96.7% and 100%; 1 survivor, listed below | 14 |
+| Enable paths | non-negative slack at SS and FF in both modes on every path ending at a stall-controlled register enable or clock-gate enable | `make timing-final`: worst +175.5 ps on the 53 gate enables, +24.4 ps setup and +6.7 ps hold on the pins behind the gates, +67.5 ps setup at SS and +18.9 ps hold at FF on the 483 data pins of the 71 registers loaded under a stall, in both modes; in the shift mode every pin timed | 14 |
 | Release 1.0 beside it | RTL without the define equals release 1.0's | synthesized netlist identical byte for byte; `scripts/rtl_equiv.sh` against release 1.0's RTL: 37,136 points proved | 10b |
-| Views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built by `make handoff LEVEL=penghu_agg_1g2`; `compare.rpt` passed: 852 of 852 LEF pin rectangles found in the GDS, and 2,572 Liberty arcs a corner within 2 ps of the block at SS and FF (clock-to-output at most 1.82 ps early) | 13 |
+| Views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | built by `make handoff LEVEL=penghu_agg_1g2`; `compare.rpt` passed: 852 of 852 LEF pin rectangles found in the GDS, and 2,572 Liberty arcs a corner within 2 ps of the block at SS and FF (clock-to-output at most 1.82 ps early) | 14 |
 
 ## Testbench runs
 
@@ -198,9 +196,10 @@ of CI. From an empty build folder the grade's took 4 h 18 min on 12
 threads in run 13 (3 h 40 min to the views, of it 2 h 32 min in the three
 detailed routes, then 13 minutes of `signoff run` and 24 of own checks),
 with release 1.0's stages to global route running beside it for the first
-45 minutes; run 09 of release 1.0, whose ECO rounds needed three route
+45 minutes, and 4 h 18 min again in run 14 in a clean clone; run 09 of release 1.0, whose ECO rounds needed three route
 sessions each, took about five hours in its routes alone.
-CI took 18 minutes on this machine with a detailed route running beside it.
+CI took 16 minutes in a clean clone with an empty HOME, beside the first
+stages of run 14.
 
 ## RTL freeze
 
@@ -260,20 +259,18 @@ must pass again before release 1.1.
 
 ### 1.2 GHz grade
 
-* The grade is signed off on run 13's build, made from an empty build folder
-  in the project's own checkout, not from a clean clone; its release run
-  (`make signoff` of the level from an empty build folder in a clean
-  checkout, then `signoff run signoff/penghu_agg_1g2.toml --release`) is
-  still to come, so release 1.1 is not made.
+* Release 1.1 waits on release 1.0's `make signoff` (below); the grade's
+  release run, run 14, passed.
 * Hold at FF is +6.7 ps on the final parasitics. The ECO rounds repair hold
   to a 10 ps margin on the parasitics they read, and the second round's
   route of every signal net took 3.3 ps back; no repair follows the last
   route.
 * Since `ECO_ROUTE_ALL = 1`, each ECO round routes all 68,700 signal nets
-  again, 54 to 59 minutes a round on 12 threads, about 15 to 20 minutes
-  longer than the whole detailed route; neither of run 13's rounds stopped
-  on a pin without access point. The cause of the stops in the incremental
-  route (run 09, run 12) was not found inside the router.
+  again, 54 to 59 minutes a round on 12 threads in run 13 and 52 in run 14,
+  8 to 19 minutes longer than the whole detailed route; none of the
+  rounds of runs 13 and 14 stopped on a pin without access point. The cause
+  of the stops in the incremental route (run 09, run 12) was not found
+  inside the router.
 * One mutant survives on the grade's RTL: bit 46 of one copy of the capture
   register's forwarding from the write-back stage stuck at 0
   (`rtl/agg_merge.sv`). The bench forwards from that stage in `review_runs`,
@@ -289,9 +286,17 @@ must pass again before release 1.1.
   Its stages through detailed route were rebuilt on this machine from an
   empty build folder on 12 threads, beside the grade's run 13: global route
   read +7.4 ps setup at SS and +3.1 ps hold at FF, as in run 09, and the
-  detailed route ended with 0 violations in 40 min 52 s (peak 29.4 GB). Its
-  ECO rounds, finish, views and sign-off were not run. It must pass again
-  before release 1.1.
+  detailed route ended with 0 violations in 40 min 52 s (peak 29.4 GB).
+  Beside run 14, on a machine that held no earlier result, its stages
+  through global route were rebuilt again with the same figures. Its ECO
+  rounds, finish, views and sign-off were not run, so `make timing-final`,
+  which now also times the registers loaded under a stall and counts an
+  untimed pin behind a gate in the shift mode as a miss, has not run on a
+  final database of release 1.0, whose RTL gives 423 bits of 65 such
+  registers (`flow/scripts/stall_registers.py`). It must pass again before
+  release 1.1. Its
+  detailed route and each ECO round need about 30 GB, as the grade's do, so
+  the two levels' routes cannot run side by side in 48 GB.
 * Each ECO round's detailed route of run 09 stopped on DRT-1231 (a pin whose
   only access point lies outside the route box of the router's worker) in
   its third iteration, on nets the round did not touch, twice in each
