@@ -51,8 +51,8 @@ Own checks                      24 min        every one passed with its self-tes
 ==============================  ============  ==========================================
 
 From the start of synthesis to the end of the own checks: 4 h 18 min.
-Release 1.0's stages through global route ran beside it, niced, on 12
-threads, in a clone of its own.
+CI ran beside its first stages, then release 1.0's stages through global
+route, niced, on 12 threads; each in a clone of its own.
 
 Sign-off
 --------
@@ -60,7 +60,12 @@ Sign-off
 The whole ``signoff run`` of ``make signoff`` ended ``SIGNOFF PASS
 penghu_agg_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
 faults, record`` and wrote its figures to ``runs/signoff.csv``; they are
-run 13's but for power, 101.97 mW against 101.965 mW.
+run 13's but for power, 101.97 mW against 101.965 mW. Then the clone was
+pulled to commit ``ab773cf``, which removes the pending row of the SRAM lead
+and changes no input of a stage, and ``signoff run
+signoff/penghu_agg_1g2.toml --release`` on the same build ended ``SIGNOFF
+PASS penghu_agg_1g2: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults``, the record among them with 17 of 17 items.
 
 =============================================  ===================================
 Figure                                         Run 14, routed and extracted
